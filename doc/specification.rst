@@ -85,7 +85,7 @@ of the candidate is the sum over the 16 blocks, at most 130,560 (17 bits).
 The rate of a vector difference component ``v`` is the length of its signed
 exp-Golomb code: ``k = 2|v| - (v > 0)``, ``len = 2 floor(log2(k + 1)) + 1``.
 The rate of a candidate is ``len(mvdx) + len(mvdy)``, where
-``mvd = 4 * integer vector + (dx, dy) - predictor``. The cost is
+``mvd = (mvx + dx, mvy + dy) - predictor``, all in quarter samples. The cost is
 
 ``cost = SATD + ((lambda * rate) >> 16)``
 
@@ -124,7 +124,7 @@ Candidate A is the left vector. Candidate B is the above-right vector, or
 the above vector where above-right is unavailable. The list holds the
 available ones of A and B in that order, drops B when it equals A, and is
 padded with zero vectors to two entries. The predictor is the entry whose
-difference from ``4 * integer vector`` has the shorter rate (section 2.4),
+difference from the integer vector ``(mvx, mvy)`` has the shorter rate (section 2.4),
 entry 0 on a tie. Its index is returned with the result.
 
 The vectors used are final refined vectors. A unit's quarter-pel pass can
@@ -237,7 +237,7 @@ One unit (17 candidates)                1,088
 Decision gap (window refill after the   about 25
 half-pel choice)
 One unit with the gap                   about 1,113
-One CTU at four engines (16 units)      about 4,452
+One CTU at four engines (cycle model)   4,372
 Limit (20,000 / 4)                      5,000
 ====================================== ===============================
 
@@ -286,10 +286,13 @@ CTUs:
 .. include:: ../model/cycle_model.txt
    :literal:
 
-Three engines miss the target in this model, because the chain of left
-neighbours costs about 512 cycles a link and three links exceed one unit's
-1,113 cycles. ``NUM_ENGINES`` is therefore 4, whatever the cell count of the
-first synthesis; five are not offered.
+Four engines meet the target with 13% to spare. Three engines meet it in
+the model with about 2% to spare, and a decision gap of 40 cycles instead
+of 25 leaves almost nothing, so three are taken only if the measured
+workload confirms the margin. Five engines stall on the chain of left
+neighbours, which costs about 540 cycles a link, and are not offered.
+``NUM_ENGINES`` is set from the first synthesis and the measured
+``ctu_cycles``.
 
 4.6 Flow control
 ----------------
@@ -449,7 +452,8 @@ Port                   Dir   Meaning
 ``release_q``          in    Level: the neighbours of the engine's latest unit
                              are final
 ``pred_valid``         in    One-cycle pulse for the engine's latest unit
-``pred_base_x``,       in    17-bit signed ``4 * integer vector - predictor``
+``pred_base_x``,       in    17-bit signed ``integer vector - predictor``,
+                             in quarter samples
 ``pred_base_y``
 ``ref_rd_valid``,      out   Registered read of word ``{fp, rp}`` from bank
 ``ref_rd_addr``              ``(ENGINE + slot) mod 4``, taken in the cycle

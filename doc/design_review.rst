@@ -1,0 +1,178 @@
+.. ===========================================================================
+.. design_review.rst  review findings of the plan and their tests
+.. ===========================================================================
+
+=====================================
+Elecampane-SPR design review record
+=====================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the requirements before design
+work, by readers who had no part in it. Each finding below gives a case
+that failed on the plan, the severity, the fix taken and the test or run
+that covers it. Rows R13 to R15 come from a second reading of the plan.
+Rows R16 and later cover changes made to the architecture during the
+design, which were reviewed in the same way.
+
+The status column says whether the named test exists and passes on the
+current design. Where it says "open", the check is not yet in place.
+
+2 Findings
+==========
+
+The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 25 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A unit at x0 = 64 with a zero vector read as two 8-column halves
+       needs 72 reads per candidate against 64 owned slots, and the
+       original buffer a word every two cycles.
+     - Serious
+     - Full 16-sample rows, one fixed read sequence per candidate (at most
+       52 words, 13 per bank), rotated column order within a row pair,
+       each original row read once per candidate.
+     - Engine bench over all 64 alignments and every best half-pel
+       position: 64 cycles per candidate, at most 52 bank reads and 16
+       original reads; workload ``ctu_cycles``.
+     - open
+   * - R2
+     - First-free dispatch at four engines gives about 5,080 cycles per
+       CTU against 5,000; five engines miss 4,000 with every rule.
+     - Serious
+     - Fixed dispatch, the n-th unit to engine n mod ``NUM_ENGINES``;
+       ``NUM_ENGINES`` 4.
+     - Scheduler cycle model at 3, 4 and 5 engines; workload run printing
+       ``ctu_cycles`` on a picture of two CTU rows.
+     - open
+   * - R3
+     - The release loop's second cycle would hold the hazard compare,
+       AMVP, nine costs, a nine-way minimum and the read address, about
+       1.5 ns at SS.
+     - Serious
+     - No read address depends on the decision; the predictor and costs
+       run beside the loop.
+     - Engine assertion that a release is followed by the read within the
+       loop's three cycles, exercised by the release run; STA shows no
+       single-cycle path from status to a read address.
+     - open
+   * - R4
+     - Reset assertion through plain two-flop synchronizers leaves
+       ``is_ready`` high for three edges into reset, and ``BVALID`` up to
+       5.3 ns into ``axi_rst_n``.
+     - Serious
+     - Synchronizers that assert asynchronously and release on the second
+       edge; every valid and ready gated by the synchronized reset.
+     - Resets run: each reset alone at random phases, a 400 ps pulse, an
+       assertion that no valid or ready is high while its reset is low, an
+       access in the first cycle after each reset.
+     - open
+   * - R5
+     - Lambda changed between pictures while units of the earlier picture
+       are in flight changes their choice.
+     - Serious
+     - Two shadow sets, a set index per unit, reload only when the set is
+       free.
+     - Lambdas run: three pictures back to back with different lambdas and
+       a LAMBDA write at the edge of a first-unit acceptance.
+     - open
+   * - R6
+     - A core reset with fetches outstanding misaligns every later
+       footprint.
+     - Serious
+     - The core reset resets the link partners too, and the fabric has no
+       beats outstanding at release; stated in the interface.
+     - Resets run with at least 512 return beats outstanding; the pictures
+       after the reset match the model.
+     - open
+   * - R7
+     - Engine columns between the macros gave two engines 85% density
+       before clock tree and repair.
+     - Serious
+     - Engine columns run the full core height; shared logic in bands
+       north and south of the macro row.
+     - Per-region density after global placement, at or under about 60%
+       in the engine columns; global route without overflow.
+     - open
+   * - R8
+     - The above-line macro had no legal place in a 40 um north band.
+     - Moderate
+     - Macro row about 12 um above the south edge and a core sized with
+       scan flops and taps.
+     - Floorplan check and the early sign-off run on the placed design.
+     - open
+   * - R9
+     - A row-parity original map put 256 extra nets across the bank row.
+     - Moderate
+     - Engines 0 and 1 use O0, engines 2 and 3 use O1.
+     - Engine and buffer address map per the specification; M6 use over
+       the bank row from global route.
+     - open
+   * - R10
+     - A 720-wide picture never writes the pair of unit column 44, and a
+       one-CTU-wide picture reads an above-line word before it is written.
+     - Moderate
+     - Pair write also for the last column; an above-line neighbour is
+       final only once the word of the row above is written; vector range
+       limited with a defined response.
+     - Edges run on 720-wide, 176x144 and 64x256 pictures; range case at
+       the limits and one step past.
+     - open
+   * - R11
+     - The kit's SRAM model ORs a write into the old word.
+     - Moderate
+     - The project's own macro models, named to sign-off.
+     - SRAM wrapper bench writing one address twice with complementary
+       data; workload over several CTUs.
+     - open
+   * - R12
+     - The outline left out scan flops and taps, so the core started at
+       55% instead of 53%.
+     - Moderate
+     - Utilization counts cells after the scan swap, taps and macros.
+     - Floorplan check of utilization on the placed, swapped design.
+     - open
+   * - R13
+     - An eight-row window of intermediates cannot start the next
+       candidate while the last output rows drain; a candidate would take
+       about 76 cycles and a CTU 5,168.
+     - Serious
+     - A window of 16 rows, so the next candidate's first eight rows are
+       filtered while the current one drains.
+     - Engine bench asserting 64 cycles per candidate; workload
+       ``ctu_cycles``.
+     - open
+   * - R14
+     - Skew between the ``clk`` and ``axi_clk`` ports is not bounded, so
+       cross-domain hold can fail at the SoC while the block signs off.
+     - Moderate
+     - A maximum port skew stated in the integration notes and added to
+       the inter-clock uncertainty in both directions.
+     - Sign-off timing in ``func`` with the inter-clock uncertainty.
+     - open
+   * - R15
+     - A legal vector of -16,384 refined by -3 wraps to +16,381 in the
+       15-bit fields.
+     - Moderate
+     - Accepted components limited to -16,380 to +16,380; others clamped
+       and flagged.
+     - Range case at both limits and one step past.
+     - open
+   * - R16
+     - The plan filled the decision gap with the next unit's integer
+       candidate, which doubles the engine's unit state.
+     - Moderate
+     - Filler dropped; the cycle model shows no wavefront stall at four
+       engines and a gap of about 2.3%.
+     - Scheduler cycle model; workload ``ctu_cycles``.
+     - open
