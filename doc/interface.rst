@@ -180,11 +180,13 @@ STATUS, PIC_COUNT and UNIT_COUNT belong to ``clk`` and reset with
 3.1 Access timing
 -----------------
 
-The slave accepts a write when both ``s_axi_awvalid`` and ``s_axi_wvalid``
-are high and no response is pending, by raising ``s_axi_awready`` and
-``s_axi_wready`` for that one cycle. The register changes at that edge, and
-``s_axi_bvalid`` rises in the next cycle. A read is accepted when no read
-response is pending; the read data is taken at the accepting edge and
+The slave takes a write only with both its address and its data. In the
+cycle after it has seen ``s_axi_awvalid`` and ``s_axi_wvalid`` both high
+with no response pending, it raises ``s_axi_awready`` and ``s_axi_wready``
+together for one cycle. The register changes at that handshake edge, and
+``s_axi_bvalid`` rises in the next cycle. ``s_axi_arready`` is high while
+no read response is pending, so a read is taken at the first edge at which
+``s_axi_arvalid`` is high; the read data is taken at that edge and
 ``s_axi_rvalid`` rises in the next cycle. One write and one read may be in
 progress at once.
 
@@ -256,7 +258,11 @@ moment ``axi_rst_n`` falls. Refinement goes on with its shadow sets, so the
 units in flight and the rest of the current picture keep their settings; the
 next first unit loads the reset values unless they are written first.
 The synchronized reset releases at the second ``axi_clk`` rising edge after
-``axi_rst_n`` rises, and an access can be accepted at the next edge.
+``axi_rst_n`` rises. A read offered from then on is taken at the third
+edge, and a write at the fourth (section 3.1). LAMBDA and PIC_WIDTH return
+to their reset values at the first ``axi_clk`` rising edge at which
+``axi_rst_n`` is low, so a first unit accepted before that edge loads the
+values from before the reset.
 
 6 Throughput
 ============

@@ -128,8 +128,12 @@ difference from the integer vector ``(mvx, mvy)`` has the shorter rate (section 
 entry 0 on a tie. Its index is returned with the result.
 
 The vectors used are final refined vectors. A unit's quarter-pel pass can
-therefore start only when its left, above and above-right neighbours in the
-picture are final, which sets the wavefront of section 4.4.
+therefore start only when each of its left, above and above-right
+neighbours that lies in the picture and is coded earlier is final, which
+sets the wavefront of section 4.4. The unit waits for such a neighbour even
+when its reference index differs. The wait then costs nothing in the
+steady state, and it keeps every above-line read ahead of the write that
+replaces the word (section 5.3) whatever order the footprints complete in.
 
 2.7 Descriptor range
 --------------------
@@ -381,7 +385,15 @@ are final, or when the even unit is the picture's last column. Pair writes
 are made in input order. Top-row units of the next CTU row read the above
 and above-right entries. An above-line neighbour counts as final only when
 its word has been written in the CTU row just above, which the writer's
-progress (CTU row sequence number and word) shows. The z-scan dependencies
+pair-write queue shows. Each unit carries a 5-bit CTU-row sequence
+number, which advances at every new CTU row of input, partial rows and the
+first row of a new picture included. Pairs enter the queue when their
+bottom-row units are accepted, so every pair of the row above a reader is
+queued before the reader arrives, and pairs leave the queue in input order.
+A word counts as written for a reader in row ``q`` when the queue is empty,
+when its head belongs to row ``q``, or when its head belongs to row
+``q - 1`` and lies beyond the word. With at most 16 units in flight the
+rows in the queue never alias in five bits. The z-scan dependencies
 order every read before the write that replaces it. Reads take even slot
 counter values and writes odd ones.
 
