@@ -942,7 +942,10 @@ module spr_tb;
         third_edge = $realtime;
       end
     join
-    if (u_axi.write_accept_time != third_edge + 2.0 * period_ns || u_axi.read_accept_time != third_edge) begin
+    // Times are compared in whole picoseconds, since sums of real periods
+    // differ from $realtime in the last bits
+    if ($rtoi((u_axi.write_accept_time - third_edge) * 1000.0 + 0.5) != $rtoi(2000.0 * period_ns + 0.5)
+        || $rtoi((u_axi.read_accept_time - third_edge) * 1000.0 + 0.5) != 0) begin
       fail($sformatf("write and read offered in the first cycle after the AXI reset release taken %0d and %0d axi_clk cycles after the third edge, expected 1 and 0",
                      $rtoi((u_axi.write_accept_time - third_edge) / (2.0 * period_ns) + 0.5),
                      $rtoi((u_axi.read_accept_time - third_edge) / (2.0 * period_ns) + 0.5)));
