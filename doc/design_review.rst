@@ -176,3 +176,49 @@ The findings and their coverage are listed below.
        engines and a gap of about 2.3%.
      - Scheduler cycle model; workload ``ctu_cycles``.
      - open
+   * - R17
+     - The rate formula multiplied the quarter-sample vector by four again:
+       mvx = 8 with predictor 8 gave mvd = 24 and a cost 40 too high at
+       lambda 4.0.
+     - Moderate
+     - The difference is the quarter-sample vector plus the offset minus
+       the predictor; ``pred_base`` is vector minus predictor.
+     - Every run compares costs bit for bit with the model.
+     - open
+   * - R18
+     - Waiting for every neighbour in the picture deadlocks: the unit at
+       (3, 1) of a CTU would wait for the next CTU's first unit, queued
+       behind a unit that waits for it.
+     - Moderate
+     - A unit waits only for neighbours in the picture that are coded
+       earlier, whatever their reference index.
+     - Edges and workload runs complete; the control harness checks that
+       no unit is released before its neighbours are final.
+     - open
+   * - R19
+     - A clear of RANGE_ERR lasts two ``clk`` edges and could erase a range
+       error set between them.
+     - Moderate
+     - The flag is set two edges after the transfer, so an error from an
+       acceptance at or after the write's edge survives the clear.
+     - AXI run: a clear taken at the edge of a clamped unit leaves the flag
+       set.
+     - open
+   * - R20
+     - An above-line progress record by row number or parity reads a stale
+       vector in a one-unit-wide picture.
+     - Moderate
+     - Finality is read from the in-order pair-write queue, with a CTU-row
+       sequence number that steps at every row and picture.
+     - Edges run on a 64-wide picture of four CTU rows.
+     - open
+   * - R21
+     - The interface said a write after an AXI reset is taken at the third
+       edge, but the slave raises its write readies a cycle after both
+       valids.
+     - Minor
+     - The interface states one edge more for writes, and that a first
+       unit just after ``axi_rst_n`` falls may load the old settings.
+     - Resets run: first access after each reset at the stated edges.
+     - open
+

@@ -1,0 +1,15 @@
+# ============================================================================
+# picture.tcl  layout picture of a DEF in OpenROAD
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_def $::env(SPR_DEF)
+
+save_image -resolution 0.5 $::env(SPR_IMAGE)

@@ -1,0 +1,61 @@
+# ============================================================================
+# setup.tcl  technology, libraries and settings of the spr flow
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set build_dir    $::env(SPR_BUILD)
+set sdc_file     $::env(SPR_SDC)
+
+set_thread_count $::env(SPR_THREADS)
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+
+# Slow corner, every Vt, SRAM views last
+foreach vt {L R SL} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Cell choices
+# ----------------------------------------------------------------------------
+
+# Repair buffers, hold buffers and sizing stay out of the thin and the
+# scan-less cells. SLVT is limited by the repair settings of each stage.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DHL* DFFASRHQNx1_* SDFL*
+    ICGx2p67DC_* ICGx4DC_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+}
+
+set tap_cell  TAPCELL_ASAP7_75t_R
+set site_name asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+proc load_parasitics {} {
+    source $::platform_dir/setRC.tcl
+    # The platform leaves the supply layers without resistance.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.3e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.3e-1
+}
