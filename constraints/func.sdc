@@ -16,6 +16,15 @@ create_clock -name axi_clk -period $axi_period  -waveform [list 0 [expr {$axi_pe
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The two clock ports may arrive up to 20 ps apart at each instance, as the
+# integration notes allow, so paths between the clocks carry that skew on
+# top of their own uncertainty in both directions.
+set port_skew 20
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {27 + $port_skew}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold  [expr {8 + $port_skew}]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

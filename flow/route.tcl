@@ -30,8 +30,15 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $build_dir/5_route_drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold flavour has its own implant, so gaps are filled with the
+# fill and decap cells of every flavour.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${master}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies
