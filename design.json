@@ -78,7 +78,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=axi",
-      "+test=release"
+      "+test=release",
+      "+test=queues +seed=4",
+      "+test=pictures +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -215,9 +215,9 @@ Above-line read and pair write Reads use even slots and writes odd ones. A
 on the above line              read waits until the word of the CTU row above
                                has been written, so it never returns an older
                                row.
-Shadow-set reload and units in A first unit waits (``is_ready`` low) until no
-flight                         unit that uses the set it would load is in
-                               flight.
+Shadow-set reload and units in A first unit is taken and held in intake,
+flight                         with ``is_ready`` low, until no unit that uses
+                               the set it would load is in flight.
 Descriptor and original rows   Independent links; the order of their arrival
 of one unit                    is free.
 ============================== ===============================================

@@ -307,8 +307,9 @@ transfer. Intake stops accepting descriptors when any of these is true:
 * no footprint is free (16 footprints);
 * 16 units are in flight (reorder entries);
 * the target engine's queue is full;
-* the descriptor is a picture's first unit and the shadow set that it would
-  load still has units in flight.
+* the last descriptor taken is a picture's first unit and the shadow set
+  that it would load still has units in flight; the descriptor waits in
+  intake's register until the set is free.
 
 A long ``md_ready`` low therefore holds the block without loss.
 

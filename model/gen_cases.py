@@ -94,6 +94,18 @@ RANGE_VECTORS = [
 ]
 
 
+def column_vectors(rng, positions, motion, spread):
+    """Vectors whose footprints start seven samples into a block, so that the
+    candidates right of the integer position read footprint column 30, the
+    last that any candidate reads."""
+    vectors = []
+    for _ in positions:
+        mvx = 4 * (motion[0] + 8 * int(rng.integers(-spread, spread + 1)))
+        mvy = 4 * (motion[1] + int(rng.integers(-4 * spread, 4 * spread + 1)))
+        vectors.append((mvx, mvy, int(rng.integers(0, 4))))
+    return vectors
+
+
 def range_vectors(rng, positions):
     """The limit list in send order, then limit and ordinary vectors mixed."""
     vectors = []
@@ -108,13 +120,16 @@ def range_vectors(rng, positions):
     return vectors
 
 
-def original(rng, reference, ref_idx, ux, uy, mvx, mvy, blend, noise):
+def original(rng, reference, ref_idx, ux, uy, mvx, mvy, blend, noise, offsets=None):
     """Reference at a sub-pel offset of the clamped vector, plus noise."""
     mvx = model.clamp_component(mvx)[0]
     mvy = model.clamp_component(mvy)[0]
     window, ox, oy = model.fetch_footprint(
         reference, ref_idx, model.UNIT * ux + (mvx >> 2), model.UNIT * uy + (mvy >> 2))
-    dx, dy = (int(v) for v in rng.integers(-3, 4, size=2))
+    if offsets:
+        dx, dy = int(rng.choice(offsets)), int(rng.integers(-3, 4))
+    else:
+        dx, dy = (int(v) for v in rng.integers(-3, 4, size=2))
     pred = model.interpolate(window, ox, oy, dx, dy).astype(np.int64)
 
     # Blended units lie between two candidates, so that the rate decides.
@@ -133,7 +148,8 @@ def original(rng, reference, ref_idx, ux, uy, mvx, mvy, blend, noise):
 
 # Each picture is (lambda, PIC_WIDTH or None for the full width, vector
 # kind, motion in samples). blend and noise shape the originals, spread the
-# integer vectors around the motion.
+# integer vectors around the motion, and offsets, where given, are the
+# horizontal quarter-sample offsets that the originals may take.
 CASES = {
     'workload': dict(width=256, height=128, seed=0x5EED0001, blend=0.5, noise=3, spread=3, pictures=[
         (4 * ONE, None, 'ordinary', (12, -8)),
@@ -161,6 +177,21 @@ CASES = {
         (12 * ONE, None, 'ordinary', (8, 8)),
         (ONE // 4, 3, 'ordinary', (8, 8)),
     ]),
+    'edge_column': dict(width=128, height=128, seed=0x5EED000A, blend=0.0, noise=2, spread=2,
+                        offsets=(2, 3), pictures=[
+        (4 * ONE, None, 'column', (3, 0)),
+        (2 * ONE, None, 'column', (3, -8)),
+    ]),
+    'pictures': dict(width=32, height=32, seed=0x5EED0009, blend=0.5, noise=3, spread=2, pictures=[
+        (ONE, None, 'ordinary', (4, -4)),
+        (6 * ONE, None, 'ordinary', (-4, 0)),
+        (5 * ONE // 2, None, 'ordinary', (0, 4)),
+        (9 * ONE, None, 'ordinary', (4, 4)),
+        (ONE // 2, None, 'ordinary', (-4, -4)),
+        (4 * ONE, None, 'ordinary', (0, -4)),
+        (12 * ONE, None, 'ordinary', (4, 0)),
+        (3 * ONE, None, 'ordinary', (-4, 4)),
+    ]),
 }
 
 
@@ -176,13 +207,15 @@ def build_case(name):
         positions = send_order(width_units, (height + 15) // 16)
         if kind == 'range':
             vectors = range_vectors(rng, positions)
+        elif kind == 'column':
+            vectors = column_vectors(rng, positions, motion, case['spread'])
         else:
             vectors = ordinary_vectors(rng, positions, (4 * motion[0], 4 * motion[1]), case['spread'])
         for n, ((ux, uy), (mvx, mvy, ref_idx)) in enumerate(zip(positions, vectors)):
             descriptors.append(model.pack_descriptor(
                 mvx, mvy, ref_idx, ux, uy, n == 0, n == len(positions) - 1))
             originals.append(original(rng, reference, ref_idx, ux, uy, mvx, mvy,
-                                      case['blend'], case['noise']))
+                                      case['blend'], case['noise'], case.get('offsets')))
         settings.append((lam, width_units, len(positions)))
 
     trace = []

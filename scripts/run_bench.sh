@@ -17,6 +17,8 @@ RUNS=(
   "+test=resets +seed=2"
   "+test=axi"
   "+test=release"
+  "+test=queues +seed=4"
+  "+test=pictures +seed=5"
 )
 PERIOD_NS=0.889
 

@@ -1017,6 +1017,7 @@ module spr_tb;
     append_case("edge_720");
     append_case("edge_176x144");
     append_case("edge_64x256");
+    append_case("edge_column");
     append_case("range");
     md_ready_pct = 90;
     limit_unit   = picture_first[picture_total - 2] + 1;
@@ -1238,6 +1239,95 @@ module spr_tb;
     check_counters("release");
   endtask
 
+  // Sixteen units enter an idle block while the fabric holds its returns.
+  // Every engine queue fills before any engine can take a unit. The window
+  // opens at z = 8 of the first picture and closes in the second, and the
+  // queues then hold units of both pictures and of two CTUs.
+  task automatic test_queues();
+    int     window;
+    longint deadline;
+
+    append_case("lambdas");
+    md_ready_pct = 70;
+    window       = picture_first[1] - 8;
+    limit_unit   = window;
+    start_traffic();
+    wait_results(window);
+    wait_cycles(20);
+
+    hold_returns = 1'b1;
+    limit_unit   = window + 16;
+    deadline     = cycle + 4000;
+    while (outstanding_beats < 16 * 64 && cycle < deadline) begin
+      settle();
+    end
+    wait_cycles(100);
+    if (descriptor_index != window + 16 || outstanding_beats != 16 * 64) begin
+      fail($sformatf("with returns held: %0d of 16 units accepted, %0d of %0d return beats outstanding",
+                     descriptor_index - window, outstanding_beats, 16 * 64));
+    end
+    if (is_ready !== 1'b0) begin
+      fail("is_ready high with 16 units in flight");
+    end
+    if (md_valid !== 1'b0 || result_index != window) begin
+      fail("result offered before any reference beat was returned");
+    end
+    hold_returns = 1'b0;
+    limit_unit   = MAX_UNITS;
+
+    finish_traffic();
+    check_counters("queues");
+  endtask
+
+  // The fabric holds its returns while the pictures from first on are
+  // offered to an idle block. No unit is taken meanwhile. The shadow set of
+  // the first picture therefore stays in use, and at most the first unit of
+  // the third picture may get in before the returns resume.
+  task automatic hold_pictures(input int first);
+    int     allowed;
+    longint deadline;
+
+    limit_unit = picture_first[first];
+    wait_results(picture_first[first]);
+    wait_cycles(20);
+
+    hold_returns = 1'b1;
+    limit_unit   = picture_first[first + 3];
+    allowed      = picture_first[first + 2] + 1;
+    deadline     = cycle + 4000;
+    while (outstanding_beats < 64 * (picture_first[first + 2] - picture_first[first]) && cycle < deadline) begin
+      settle();
+    end
+    wait_cycles(400);
+    if (descriptor_index > allowed) begin
+      fail($sformatf("%0d units accepted with returns held from picture %0d, at most %0d allowed, since the first picture's shadow set is in use",
+                     descriptor_index - picture_first[first], first, allowed - picture_first[first]));
+    end
+    hold_returns = 1'b0;
+    wait_results(picture_first[first + 3]);
+  endtask
+
+  // Pictures of four units. Each shadow set is met in use once by a first
+  // unit with returns held, and the last two come over an original link too
+  // slow for the engines. The one-CTU-wide picture after them starts its CTU
+  // rows at other above-line queue entries than in the edges run.
+  task automatic test_pictures();
+    append_case("pictures");
+    append_case("edge_64x256");
+    md_ready_pct = 80;
+    start_traffic();
+    hold_pictures(0);
+    hold_pictures(3);
+
+    row_pct    = 2;
+    limit_unit = picture_first[8];
+    wait_results(picture_first[8]);
+    row_pct    = 100;
+    limit_unit = MAX_UNITS;
+    finish_traffic();
+    check_counters("pictures");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1267,6 +1357,8 @@ module spr_tb;
       "resets":       test_resets();
       "axi":          test_axi();
       "release":      test_release();
+      "queues":       test_queues();
+      "pictures":     test_pictures();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
