@@ -28,3 +28,24 @@ bench-poppy:
 	  done; \
 	  [ $$failed = 0 ]; \
 	}
+
+# ----------------------------------------------------------------------------
+# Known handshakes after reset
+# ----------------------------------------------------------------------------
+
+# Four-state run of the RTL with idle inputs. KNOWN_RTL names another copy
+# of the RTL to judge.
+KNOWN_RTL ?= $(wildcard rtl/*.sv)
+KNOWN_DIR ?= build/scripts/known
+
+.PHONY: reset-known
+reset-known:
+	@mkdir -p $(KNOWN_DIR)
+	@$(POPPY) sim $(KNOWN_RTL) $(wildcard tb/models/*.v) tb/reset_known_tb.sv --top reset_known_tb \
+	    --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(KNOWN_DIR)/cache +period_ns=0.889 \
+	    > $(KNOWN_DIR)/reset_known.log 2>&1; \
+	  status=$$?; \
+	  grep -m 5 '^ERROR' $(KNOWN_DIR)/reset_known.log; \
+	  last=$$(grep -E '^KNOWN (PASS|FAIL)' $(KNOWN_DIR)/reset_known.log | tail -n 1); \
+	  echo "reset-known: $${last:-no verdict in $(KNOWN_DIR)/reset_known.log}"; \
+	  case "$$last" in "KNOWN PASS"*) [ $$status = 0 ] ;; *) false ;; esac
