@@ -29,5 +29,41 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low, so
+# in shift their flops would keep the clock off wherever the functional
+# enable is 0. Every gate's test enable joins scan_en, and the tie cells
+# left without a load go.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] eq $scan_en} continue
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    incr gates
+}
+
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr ties
+    }
+}
+
 global_connect
-puts "scan swap: $swapped flops now SDFHx1"
+puts "scan swap: $swapped flops now SDFHx1, $gates clock gates on scan_en, $ties tie cells removed"

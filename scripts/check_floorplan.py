@@ -18,6 +18,8 @@ LEFS = ['asap7sc7p5t_28_R_1x_220121a.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
 # ----------------------------------------------------------------------------
 
 UTILIZATION = (52.0, 54.0)   # floorplan, percent of the core
+ASPECT = 1.6                 # width over height of the die
+ASPECT_TOLERANCE = 0.01      # relative, for whole rows and sites
 HALO_UM = 1.0                # least gap between a cell and a macro
 CHAINS = 16
 CHAIN_SPREAD = 0.05
@@ -141,6 +143,18 @@ def check_utilization(design, sizes, faults, label):
     utilization = 100.0 * used / core
     print(f'utilization {label}: {utilization:.1f}% of {core:.0f} um2')
     return utilization
+
+
+def check_outline(design, faults):
+    dx0, dy0, dx1, dy1 = design['die']
+    x0, y0, x1, y1 = core_box(design)
+    die = (dx1 - dx0) / (dy1 - dy0)
+    core = (x1 - x0) / (y1 - y0)
+    units = design['units']
+    print(f'outline: die {(dx1 - dx0) / units:.2f} x {(dy1 - dy0) / units:.2f} um, '
+          f'width to height {die:.3f} (core {core:.3f})')
+    if abs(die / ASPECT - 1) > ASPECT_TOLERANCE:
+        faults.append(f'die width to height {die:.3f}, not {ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%')
 
 
 def macro_boxes(design, sizes):
@@ -307,6 +321,7 @@ def main():
         if not UTILIZATION[0] <= start <= UTILIZATION[1]:
             faults.append(f'starting utilization {start:.1f}% outside {UTILIZATION[0]} to {UTILIZATION[1]}%')
     check_utilization(design, sizes, faults, 'after placement')
+    check_outline(design, faults)
     check_macros(design, sizes, pin_x, faults)
     check_keepouts(design, sizes, faults)
     check_pins(design, faults)
