@@ -13,12 +13,13 @@ FLOW      := build/flow
 SYNTH     := $(FLOW)/synth
 LAYOUT    := $(FLOW)/layout
 STAMPS    := $(FLOW)/stamps
+HANDOFF   := $(FLOW)/handoff
 
 export SPR_RTL := $(RTL)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route equiv early check-floorplan picture \
-        bench signoff validate versions clean-flow
+.PHONY: all ci synth floorplan place cts route gds handoff equiv early check-floorplan picture \
+        picture-placed picture-routed bench signoff validate versions clean-flow
 
 all: place
 
@@ -37,8 +38,11 @@ stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(2) > $(STAMPS)/$(1).new 2>/dev
 SYNTH_SOURCES     := $(RTL) $(FUNC_SDC) tools/synth.tcl
 FLOORPLAN_SOURCES := flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
 PLACE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FUNC_SDC)
-CTS_SOURCES       := flow/setup.tcl flow/checks.tcl flow/cts.tcl $(FUNC_SDC)
-ROUTE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/route.tcl $(FUNC_SDC)
+CTS_SOURCES       := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/cts.tcl $(FUNC_SDC)
+ROUTE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/route.tcl $(FUNC_SDC)
+GDS_SOURCES       := flow/gds.py
+HANDOFF_SOURCES   := flow/setup.tcl flow/handoff.tcl constraints/func.sdc constraints/shift.sdc \
+                     $(wildcard scripts/vt_mix.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -58,6 +62,12 @@ cts: place
 
 route: cts
 	@$(MAKE) --no-print-directory $(LAYOUT)/5_route.def
+
+gds: route
+	@$(MAKE) --no-print-directory $(LAYOUT)/6_final.gds
+
+handoff: gds
+	@$(MAKE) --no-print-directory $(HANDOFF)/spr.gds
 
 $(SYNTH)/spr.v: $(call stamp,synth,$(SYNTH_SOURCES))
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -79,10 +89,41 @@ $(LAYOUT)/3_place.def: $(call stamp,place,$(PLACE_SOURCES) $(wildcard $(LAYOUT)/
 $(LAYOUT)/4_cts.def: $(call stamp,cts,$(CTS_SOURCES) $(wildcard $(LAYOUT)/3_place.def))
 	$(call layout,flow/cts.tcl,$(LAYOUT),$(SYNTH)/spr.v,$(FUNC_SDC)) > $(LAYOUT)/4_cts.log 2>&1 \
 	    || (grep -E 'Error|ERROR|flow check' $(LAYOUT)/4_cts.log; false)
+	@grep -E '^cts:|flow check' $(LAYOUT)/4_cts.log
+	@grep -E '^(setup|hold|latency)' $(LAYOUT)/4_cts_report.txt
 
 $(LAYOUT)/5_route.def: $(call stamp,route,$(ROUTE_SOURCES) $(wildcard $(LAYOUT)/4_cts.def))
 	$(call layout,flow/route.tcl,$(LAYOUT),$(SYNTH)/spr.v,$(FUNC_SDC)) > $(LAYOUT)/5_route.log 2>&1 \
 	    || (grep -E 'Error|ERROR|flow check' $(LAYOUT)/5_route.log; false)
+	@grep -E 'flow check' $(LAYOUT)/5_route.log
+	@grep -E '^(setup|hold|latency|limits)' $(LAYOUT)/6_final_report.txt
+	@echo "route: $$(grep -c 'violation type' $(LAYOUT)/5_route_drc.rpt) DRC markers"
+
+$(LAYOUT)/6_final.gds: $(call stamp,gds,$(GDS_SOURCES) $(wildcard $(LAYOUT)/6_final.def))
+	$(PYTHON_EXE) flow/gds.py $(LAYOUT)/6_final.def $@ > $(LAYOUT)/6_final_gds.log 2>&1 \
+	    || (tail -5 $(LAYOUT)/6_final_gds.log; false)
+	@grep '^gds:' $(LAYOUT)/6_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session that loads that corner
+# alone. The abstract comes from the slow session.
+$(HANDOFF)/spr.gds: $(call stamp,handoff,$(HANDOFF_SOURCES) $(wildcard $(LAYOUT)/6_final.gds))
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    SPR_CORNER=$$corner SPR_HANDOFF=$(HANDOFF) \
+	    $(call layout,flow/handoff.tcl,$(LAYOUT),$(LAYOUT)/6_final.v,$(FUNC_SDC)) > $(HANDOFF)/handoff_$$corner.log 2>&1 \
+	        || { grep -E 'Error|ERROR' $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT)/6_final.v $(HANDOFF)/spr.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	$(if $(wildcard scripts/vt_mix.tcl),SPR_DESIGN=$(LAYOUT)/6_final.odb \
+	    $(call layout,scripts/vt_mix.tcl,$(LAYOUT),$(LAYOUT)/6_final.v,$(FUNC_SDC)) > $(HANDOFF)/vt_mix.txt 2>&1 \
+	    || (cat $(HANDOFF)/vt_mix.txt; false),@echo "handoff: scripts/vt_mix.tcl is missing, no Vt-mix report")
+	cp $(LAYOUT)/6_final.gds $@
+	@ls $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -102,19 +143,82 @@ check-floorplan: place
 	python3 scripts/bank_row_tracks.py --guides $(LAYOUT)/3_place.guide --regions $(LAYOUT)/regions.txt
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff-bench
 
 validate:
 	signoff validate $(CONFIG)
 
-picture: place
+picture: picture-placed picture-routed
+
+picture-placed: place
 	SPR_DEF=$(LAYOUT)/3_place.def SPR_IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture_placed.log 2>&1
+
+picture-routed: route
+	SPR_DEF=$(LAYOUT)/6_final.def SPR_IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture_routed.log 2>&1
 
 ci: validate bench place equiv early check-floorplan
 
-signoff: route
-	signoff run $(CONFIG)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+include tools/poppy.mk
+include tools/scan.mk
+
+.PHONY: own-checks vt-mix clock-report
+
+SCRIPTS      := build/scripts
+newest        = $(shell ls -t $(1) 2>/dev/null | head -n 1)
+ROUTED        = $(call newest,$(LAYOUT)/6_final.odb $(LAYOUT)/5_route.odb)
+VT_DESIGN    ?= $(call newest,$(LAYOUT)/6_final.odb $(LAYOUT)/5_route.odb $(LAYOUT)/4_cts.odb $(LAYOUT)/3_place.odb)
+VT_RECOVERY  ?= 0
+CLOCK_DESIGN ?= $(call newest,$(LAYOUT)/6_final.odb $(LAYOUT)/5_route.odb $(LAYOUT)/4_cts.odb)
+
+# Cell shares by threshold flavour. VT_RECOVERY=1 adds the RVT floor that
+# leakage recovery must reach.
+vt-mix:
+	@mkdir -p $(SCRIPTS)
+	@SPR_DESIGN=$(VT_DESIGN) SPR_VT_RECOVERY=$(VT_RECOVERY) \
+	    $(call layout,scripts/vt_mix.tcl,$(SCRIPTS),,$(FUNC_SDC)) > $(SCRIPTS)/vt_mix.log 2>&1; \
+	  status=$$?; \
+	  sed -n '/^vt mix of/,$$p' $(SCRIPTS)/vt_mix.log; \
+	  [ $$status = 0 ]
+
+# Insertion delay and skew of both clocks and of the port registers, at the
+# slow and the fast corner
+clock-report:
+	@mkdir -p $(SCRIPTS)/clock
+	@failed=0; \
+	  for corner in slow fast; do \
+	    SPR_DESIGN=$(CLOCK_DESIGN) SPR_CORNER=$$corner SPR_WORK=$(SCRIPTS)/clock \
+	        $(call layout,scripts/clock_report.tcl,$(SCRIPTS)/clock,,$(FUNC_SDC)) \
+	        > $(SCRIPTS)/clock/clock_$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^clock report of/,$$p' $(SCRIPTS)/clock/clock_$$corner.log; \
+	  done; \
+	  [ $$failed = 0 ]
+
+own-checks: scan-shift reset-known vt-mix clock-report check-floorplan
+
+# The command runs first and the own scripts after it, whatever it found.
+# Its verdict OPEN leaves the block not signed off, as the last line says,
+# but only FAIL or ERROR, or a failed script, fails this target.
+signoff: gds
+	@mkdir -p build/signoff
+	@{ signoff run $(CONFIG) --out build/signoff/spr; echo $$? > build/signoff/spr.status; } 2>&1 \
+	    | tee build/signoff/spr.log
+	@failed=0; \
+	  [ "$$(cat build/signoff/spr.status)" = 0 ] || failed=1; \
+	  own=passed; \
+	  $(MAKE) --no-print-directory -k own-checks VT_DESIGN=$(ROUTED) CLOCK_DESIGN=$(ROUTED) || own=failed; \
+	  [ $$own = passed ] || failed=1; \
+	  verdict=$$(grep -E '^SIGNOFF ' build/signoff/spr.log | tail -n 1); \
+	  state="not signed off"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] && [ $$own = passed ] && state="signed off"; \
+	  echo "signoff: $${verdict:-no verdict}, own scripts $$own, $$state"; \
+	  [ $$failed = 0 ]
 
 versions:
 	@$(tool_versions)

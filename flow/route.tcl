@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -19,7 +20,17 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 global_route -guide_file $build_dir/5_route.guide -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
+
 repair_timing -setup -setup_margin 0
+
+# The scan_en tree is held by case analysis in both modes, and the timer
+# then takes its slews as those of a constant. Sign-off judges them as
+# switching nets, so they are repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold is repaired at both corners, as behind the tree.
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
@@ -42,8 +53,33 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies
+check_endpoints
 
-write_db  $build_dir/5_route.odb
+# The router's patches are lost at extraction, so the layout is written
+# before it.
 write_def $build_dir/5_route.def
+write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extraction and report
+# ----------------------------------------------------------------------------
+
+# The platform has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+set report [open $build_dir/6_final_report.txt w]
+report_slack $report
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+set_case_analysis 0 [get_ports scan_en]
+puts $report "limits: [expr {[string trim $limits] eq "" ? "no slew or capacitance violation" : $limits}]"
+report_clock_trees $report
+with_output_to_variable area { report_design_area }
+puts $report [string trim $area]
+close $report
+puts [read [open $build_dir/6_final_report.txt]]

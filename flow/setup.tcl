@@ -20,16 +20,30 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
-# Slow corner, every Vt, SRAM views last
-foreach vt {L R SL} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired and judged at the slow corner, hold at both. The SRAM
+# views are typical only and stand in at both corners. A session that
+# writes timing views names one corner in SPR_CORNER and loads it alone.
+set corners {slow SS fast FF}
+if {[info exists ::env(SPR_CORNER)] && $::env(SPR_CORNER) ne ""} {
+    set corners [dict filter $corners key $::env(SPR_CORNER)]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+define_corners {*}[dict keys $corners]
+
+dict for {corner process} $corners {
+    foreach vt {L R SL} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
 
 # ----------------------------------------------------------------------------
 # Cell choices
@@ -53,9 +67,13 @@ set site_name asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
+# Estimates take the extraction rules last, so that they foretell the
+# extracted wires. Without them the clock trees were estimated 27 ps slower
+# than extraction at the slow corner, and 3 ps slower with them.
 proc load_parasitics {} {
     source $::platform_dir/setRC.tcl
     # The platform leaves the supply layers without resistance.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.3e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.3e-1
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }

@@ -50,6 +50,34 @@ stage  = "layout"
 reason = "the flops are swapped to scan flops and stitched into 16 chains after placement"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["is_data[54]", "is_data[55]", "is_data[56]", "is_data[57]", "is_data[58]",
+          "is_data[59]", "is_data[60]", "is_data[61]", "is_data[62]", "is_data[63]"]
+reason = "descriptor bits 63:54 are reserved and ignored by the block"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ref_req_data[28]", "ref_req_data[29]", "ref_req_data[30]", "ref_req_data[31]", "ref_req_data[32]",
+          "ref_req_data[33]", "ref_req_data[34]", "ref_req_data[35]", "ref_req_data[36]", "ref_req_data[37]",
+          "ref_req_data[38]", "ref_req_data[39]", "ref_req_data[40]", "ref_req_data[41]", "ref_req_data[42]",
+          "ref_req_data[43]", "ref_req_data[44]", "ref_req_data[45]", "ref_req_data[46]", "ref_req_data[47]"]
+reason = "request bits 47:28 are reserved and always zero"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_15"]
+reason = "lockup latch where scan chain 15 passes from the axi_clk registers to the clk registers"
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 
