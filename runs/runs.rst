@@ -11,11 +11,13 @@ Runs of spr
 
 Each run of the flow that decided something is listed below, with its
 record. WNS and TNS are setup slack on ``clk`` in ``func`` at the slow
-corner on placement parasitics, with ideal clocks up to placement and
-propagated ones behind the tree. Hold is repaired from the clock tree on
-and is given at the slow corner. No run has been routed, so the DRC column
-is empty. Area is that of the standard cells and macros. Every figure
-rests on the typical-only SRAM views and is an estimate.
+corner, on placement parasitics up to the clock trees and on extracted
+ones once routed, with ideal clocks up to placement and propagated ones
+behind the tree. Hold is repaired from the clock tree on. It is given at
+the slow corner up to run 6 and at the fast corner, where it is worse,
+from run 7. The DRC column counts the router's markers. Area is that of
+the standard cells and macros. Every figure rests on the typical-only SRAM
+views and is an estimate.
 
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overflow     DRC   Area (um2)   Record
@@ -26,6 +28,10 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 4   Global placement, repair   149,192     +20.0      0                   none               34,595       ``placement_met.rst``
 5   CI, to global placement    149,330     +14.5      0                   none                            ``placement_met.rst``
 6   Clock trees, repair        152,534     +14.7      0            +10.7                     35,420       ``cts_first.rst``
+7   Routed, one corner         149,926     +15.3      0            -17.8  none         0     35,307       ``routed_first.rst``
+8   Routed, two corners        152,103     +5.7       0            +4.8   none         0     35,384       ``routed_first.rst``
+9   Whole sign-off (so-2)      151,790     +14.6      0            +9.5   none         0     35,384       ``signoff_first.rst``
+10  Layout sign-off (so-3)     151,790                                    none         0     35,384       ``signoff_first.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -35,3 +41,15 @@ registers in run 4. The placed netlist of run 4 is proved equal to the RTL
 tree with an empty home folder: the bench, synthesis (134,064 cells),
 placement, the proof, the early sign-off and the floorplan check all
 passed, in 9 minutes 42 seconds.
+
+Run 7 is the earlier flow, which loaded the slow corner alone, on the
+netlist of run 8 with the scan enable on the clock gates. Run 8 repairs
+hold at both corners and balances the ``axi_clk`` tree to ``clk``.
+
+Run 9 is the layout of ``build/flow`` made at 19:46 from the flow between
+commits b4aa44a and 119d052, judged by a whole sign-off run (so-2) with
+extracted parasitics; its WNS and hold are the sign-off command's, at the
+slow and the fast corner. Run 10 is the same netlist and placement routed
+again by the committed flow of 119d052; the layout groups of the sign-off
+command were run on it (so-3). Both are recorded in
+``signoff_first.rst``.

@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. floorplan.rst  floorplan, power grid and clocking of spr
+.. ===========================================================================
+
+=========================================
+Elecampane-SPR floorplan and clocking
+=========================================
+
+1 Outline
+=========
+
+The block is one flat level on ASAP7, in a core of 319.3 x 199.5 um (1.6:1)
+inside a die of 321.5 x 201.7 um. The core is sized for 53% starting
+utilization, counting standard cells after the scan swap, taps and macros.
+
+The sizing is derived below from the synthesized netlist of run 4 (see
+*Runs of spr*).
+
+=========================================== ============
+Item                                        Area (um2)
+=========================================== ============
+Standard cells as synthesized               21,432
+Scan swap, 35,923 flops x 0.0729 um2        2,619
+Taps                                        about 580
+Six 256x128 macros, 16.72 x 84.0 um each    8,427
+One 256x64 macro, 16.72 x 42.0 um           702
+Total                                       33,760
+Core at 53%                                 63,700
+=========================================== ============
+
+The outline is provisional until RTL freeze and is set again from the
+frozen netlist by the same rule.
+
+2 Placement of the macros
+=========================
+
+All macros stand upright, R0 or MY, never rotated. The macros have every
+pin on their left edge in M4, so the orientation puts the pin edge toward
+the logic that uses it. The six 256x128 macros form one row whose bottom
+edge lies 11.9 um above the south core edge, which leaves rows for taps
+and the south band beneath them.
+
+The positions, from west to east, are given below.
+
+================= ============ ============= =============================
+Macro             x (um)       Orientation   Pin edge faces
+================= ============ ============= =============================
+O0                46.9         MY            West engine column
+B0                118.3        R0            West engine column
+B1                135.0        MY            Crossbar channel
+B2                169.7        R0            Crossbar channel
+B3                186.5        MY            East engine column
+O1                257.8        R0            East engine column
+A (256x64)        152.4        R0            North band, over the channel
+================= ============ ============= =============================
+
+Each macro has a halo of 1.08 um. The above-line macro A stands against
+the north core edge above the crossbar channel, where the predictor and
+scheduler sit.
+
+3 Regions
+=========
+
+The logic is placed by data flow. The engine columns run the full core
+height on either side of the bank row, and the shared logic lies in the
+bands north and south of the banks and in the strips at the west and east
+edges.
+
+The regions and their contents are listed below.
+
+================ ===================== =========================================
+Region           x range (um)          Contents
+================ ===================== =========================================
+West strip       1.1 to 46.9           Pass-through stage 1, AXI4-Lite slave
+West engines     63.6 to 118.3         Engines 0 and 1
+Bank row         118.3 to 203.2        B0 to B3 and the crossbar channel
+North band       118.3 to 203.2        Intake, scheduler, predictor, result
+                 (y 97.0 to 200.6)
+South band       118.3 to 203.2        Fetch request and return, mode decision
+                 (y 1.1 to 13.0)
+East engines     203.2 to 257.8        Engines 2 and 3
+East strip       274.5 to 320.4        Pass-through stage 2
+================ ===================== =========================================
+
+The pass-through bus enters on the west edge and leaves on the east edge.
+Its two stages are guided into the north ends of the two strips, and its
+nets cross in the north band on M4 to M6, away from the bank row, where M6
+is the only free horizontal layer. After global routing the worst cut
+across the bank row uses 40.6% of the M6 tracks, against a budget of 60%.
+
+4 Pins
+======
+
+The pins lie on the edges that face their partners.
+
+================ ==============================================================
+Edge             Ports
+================ ==============================================================
+North            ``is_*``, ``org_*``
+South            ``ref_*``, ``md_*``
+West             ``s_axi_*``, ``pt_in_data``, clocks, resets, ``scan_en``,
+                 ``scan_in``
+East             ``pt_out_data``, ``scan_out``
+================ ==============================================================
+
+5 Power grid
+============
+
+The grid has one supply pair. The M1 and M2 followpins feed the rows. M8
+and M9 form a mesh above the whole core, with via stacks down to the rails
+and to the macros' M4 supply pins, and no straps on M3 to M7. The M9 straps
+are 1.6 um wide every 10.8 um for each net, and the M8 straps 0.144 um wide
+every 8.64 um. The grid is fed at M9 points under the SoC's bump array,
+assumed at a 50 um pitch for each rail; the feed points are listed in the
+sign-off configuration and written from the floorplan by
+``scripts/bump_sources.py``.
+
+6 Clocks
+========
+
+``clk`` drives one balanced tree of LVT buffers on M4 to M7, with the SRAM
+clock pins on the register tree. ``axi_clk`` drives its own tree of the
+same buffer cells, balanced to the insertion delay of ``clk`` so that the
+paths between the two clocks track over corners. Register groups of eight
+bits or more that share an enable are gated by ``ICGx1_ASAP7_75t_R``
+cells, and each engine's datapath has a gate that stops it while the
+engine has no unit. Every gate's test enable is ``scan_en``.
+
+7 Scan
+======
+
+The flip-flops are swapped to ``SDFHx1`` after the floorplan and stitched
+by location after the first global placement into 16 chains of 2,244 or
+2,245 flops. Each flop inverts, since ``SDFHx1`` has only an inverted
+output. Chain 15 starts with the 128 ``axi_clk`` flops, then a lockup
+latch (``DLLx1``), then ``clk`` flops, so ``scan_in[15]`` is timed to
+``axi_clk``. The four reset synchronizer flops have no scan, because ASAP7
+has no scan flop with an asynchronous reset.
