@@ -163,7 +163,7 @@ The findings and their coverage are listed below.
      - A maximum port skew stated in the integration notes and added to
        the inter-clock uncertainty in both directions.
      - Sign-off timing in ``func`` with the inter-clock uncertainty.
-     - open
+     - passes
    * - R15
      - A legal vector of -16,384 refined by -3 wraps to +16,381 in the
        15-bit fields.

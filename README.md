@@ -31,9 +31,11 @@ failing test.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` keeps
-the table of runs and a record of each, and every record names its
-commit. The slack figures rest on the typical-only SRAM timing views and
-are estimates.
+the table of runs and a record of each. Run 9 is the layout built from the
+flow between commits b4aa44a and 119d052 on the RTL of 7e8f1b8, and run 10
+the same netlist routed by the flow of 119d052; the bench figures come
+from commit 3fa4aee. The slack figures rest on the typical-only SRAM
+timing views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
