@@ -31,7 +31,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 7   Routed, one corner         149,926     +15.3      0            -17.8  none         0     35,307       ``routed_first.rst``
 8   Routed, two corners        152,103     +5.7       0            +4.8   none         0     35,384       ``routed_first.rst``
 9   Whole sign-off (so-2)      151,790     +14.6      0            +9.5   none         0     35,384       ``signoff_first.rst``
-10  Layout sign-off (so-3)     151,790                                    none         0     35,384       ``signoff_first.rst``
+10  Routed, committed flow     151,790                                    none         0     35,384       ``signoff_first.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -50,6 +50,6 @@ Run 9 is the layout of ``build/flow`` made at 19:46 from the flow between
 commits b4aa44a and 119d052, judged by a whole sign-off run (so-2) with
 extracted parasitics; its WNS and hold are the sign-off command's, at the
 slow and the fast corner. Run 10 is the same netlist and placement routed
-again by the committed flow of 119d052; the layout groups of the sign-off
-command were run on it (so-3). Both are recorded in
-``signoff_first.rst``.
+again by the committed flow of 119d052; placement, structure and grid of the
+sign-off command passed on it before that run was killed for lack of
+memory (so-3). Both are recorded in ``signoff_first.rst``.

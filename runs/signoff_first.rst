@@ -21,10 +21,14 @@ so-1  Run 7 (one corner, trees apart)      Stopped: the command was killed for
 so-2  Run 9, flow between commits b4aa44a  Ran to gatesim, which outlasts the
       and 119d052 (two corners, balanced   session (about 6 minutes a gate-level
       trees)                               run, 88 runs); every other check done
-so-3  Run 10, commit 119d052, the flow as  Layout and timing groups only
-      committed (``--only``)               (placement, structure, grid, routing,
-                                           drc, lvs, ir inputs, slack, clocks,
-                                           electrical and constraints)
+so-3  Run 10, commit 119d052, the flow as  Layout and timing groups
+      committed (``--only``)               (``--only``); placement, structure
+                                           and grid passed, then the command
+                                           was killed for lack of memory while
+                                           CI ran beside it
+so-4  Run 10 (``--only``)                  drc, routing, electrical and slack,
+                                           started on an idle machine; see
+                                           section 5
 ===== ==================================== ======================================
 
 Run 9 and run 10 differ only in the routing stage's script, which changed
@@ -109,3 +113,9 @@ M3.A.1, V1.M2.EN.2 and GCUT.AUX.1, which stock blocks do not break, in 7
 windows. Mutants and goals were not reached in so-2; both pass in the
 sign-off runs of the bench (``make bench``). Every slack figure rests on
 the typical-only SRAM views and is an estimate.
+
+5 Results of so-4 (run 10)
+==========================
+
+The run had not ended when this record was committed. Its results go into
+the next record.
