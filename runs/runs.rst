@@ -31,7 +31,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 7   Routed, one corner         149,926     +15.3      0            -17.8  none         0     35,307       ``routed_first.rst``
 8   Routed, two corners        152,103     +5.7       0            +4.8   none         0     35,384       ``routed_first.rst``
 9   Whole sign-off (so-2)      151,790     +14.6      0            +9.5   none         0     35,384       ``signoff_first.rst``
-10  Routed, committed flow     151,790                                    none         0     35,384       ``signoff_first.rst``
+10  Routed, committed flow     151,790     +4.3       0            +8.8   none         0     35,384       ``signoff_first.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483

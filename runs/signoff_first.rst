@@ -117,5 +117,20 @@ the typical-only SRAM views and is an estimate.
 5 Results of so-4 (run 10)
 ==========================
 
-The run had not ended when this record was committed. Its results go into
-the next record.
+Electrical and slack passed on the committed layout. The worst slacks of
+each mode and corner are given below, in ps.
+
+====== ======== ========= ==========
+Mode   Corner   Setup     Hold
+====== ======== ========= ==========
+func   SS       +4.3      +13.3
+func   TT       +118.0    +12.3
+func   FF       +178.4    +8.8
+shift  SS       +4,594    +13.3
+shift  TT       +4,734    +12.3
+shift  FF       +4,804    +8.8
+====== ======== ========= ==========
+
+The port-buffer miss of run 9 is gone: every port that switches meets a
+buffer. DRC and routing had not ended when this record was committed;
+their results go into the next record.

@@ -39,10 +39,10 @@ timing views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +14.6 ps | run 9, sign-off |
+| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +4.3 ps (run 9: +14.6 ps) | run 10, sign-off slack |
 | AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | run 9, sign-off |
-| Hold, func and shift, at SS, TT and FF | >= 0 | +9.5 ps (FF) | run 9, sign-off |
-| Scan shift at 100 MHz | 10 ns | +4.58 ns setup, +9.5 ps hold | run 9, sign-off |
+| Hold, func and shift, at SS, TT and FF | >= 0 | +8.8 ps (FF) | run 10, sign-off slack |
+| Scan shift at 100 MHz | 10 ns | +4.59 ns setup, +8.8 ps hold | run 10, sign-off slack |
 | Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | bench `workload` |
 | Engines | 3 or 4 | 4 (3 measured 6,714 against 6,667) | `runs/engines.rst` |
 | SLVT share | <= 35% of cells | 4.6% (RVT 77.8%, LVT 17.6%) | run 9, `make vt-mix` |
