@@ -132,5 +132,6 @@ shift  FF       +4,804    +8.8
 ====== ======== ========= ==========
 
 The port-buffer miss of run 9 is gone: every port that switches meets a
-buffer. DRC and routing had not ended when this record was committed;
-their results go into the next record.
+buffer. Routing passed (the router's checker, opens, shorts and the M7
+top layer). DRC had not ended when this record was committed, with 46 of
+its windows done; its result goes into the next record.
