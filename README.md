@@ -76,7 +76,7 @@ timing views and are estimates.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, GDS |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `scripts/` | The project's own checks and helpers |
+| `scripts/` | The project's own checks and small utilities |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, floorplan and clocking, integration notes, review record |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
