@@ -18,7 +18,7 @@ HANDOFF   := $(FLOW)/handoff
 export SPR_RTL := $(RTL)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route gds handoff equiv early check-floorplan picture \
+.PHONY: all ci synth floorplan place cts route gds ir handoff equiv early check-floorplan picture \
         picture-placed picture-routed bench signoff validate versions clean-flow
 
 all: place
@@ -103,6 +103,14 @@ $(LAYOUT)/6_final.gds: $(call stamp,gds,$(GDS_SOURCES) $(wildcard $(LAYOUT)/6_fi
 	$(PYTHON_EXE) flow/gds.py $(LAYOUT)/6_final.def $@ > $(LAYOUT)/6_final_gds.log 2>&1 \
 	    || (tail -5 $(LAYOUT)/6_final_gds.log; false)
 	@grep '^gds:' $(LAYOUT)/6_final_gds.log
+
+# Static drop estimate of the routed layout under the assumed bumps
+ir: gds
+	mkdir -p $(LAYOUT)/ir
+	SPR_STAGE=6_final SPR_OUT=$(LAYOUT)/ir \
+	$(call layout,flow/ir.tcl,$(LAYOUT),$(SYNTH)/spr.v,$(FUNC_SDC)) > $(LAYOUT)/ir/ir.log 2>&1 \
+	    || (tail -20 $(LAYOUT)/ir/ir.log; false)
+	@grep '^ir:' $(LAYOUT)/ir/ir.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

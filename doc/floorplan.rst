@@ -107,13 +107,31 @@ East             ``pt_out_data``, ``scan_out``
 ============
 
 The grid has one supply pair. The M1 and M2 followpins feed the rows. M8
-and M9 form a mesh above the whole core, with via stacks down to the rails
-and to the macros' M4 supply pins, and no straps on M3 to M7. The M9 straps
-are 1.6 um wide every 10.8 um for each net, and the M8 straps 0.144 um wide
-every 8.64 um. The grid is fed at M9 points under the SoC's bump array,
-assumed at a 50 um pitch for each rail; the feed points are listed in the
-sign-off configuration and written from the floorplan by
-``scripts/bump_sources.py``.
+and M9 form a mesh above the whole core, macros included, with no straps
+on M3 to M7. The mesh is sized from the block's density of about 2.2
+W/mm2 (139 mW on 0.064 mm2), which draws about 5 mA from each bump of a
+rail at a 40 um pitch.
+
+The M9 straps are 1.6 um wide every 5.4 um for each net, the widest that
+a single cut may land on. Every rail has an M8 strap of its own net above
+it, 0.144 um wide, so that M8 covers about half the core and carries
+current across the macros and the channels between them. Wider M8 straps
+would cover rails of the other net, whose stacks could not pass.
+
+Each rail joins M8 by a single-cut stack under every M9 strap of its net,
+and M8 joins M9 by a row of up to 14 cuts at every crossing. Each macro's
+M4 supply pins join M8 by single-cut stacks where a pin lies under an M8
+strap of its net, beneath an M9 strap of that net, about 90 stacks a net
+on each macro.
+
+The grid is fed at M9 points under the SoC's bump array, a 40 um square
+grid for each rail with a VSS bump on the block's origin and the VDD bumps
+offset by half a pitch both ways. Each bump's 16 um pad feeds every M9
+strap of its net beneath it. The feed points are listed in the sign-off
+configuration and written from the floorplan by
+``scripts/bump_sources.py``. ``flow/ir.tcl`` estimates the drop of a
+saved stage from the same bumps, at a data activity that gives the
+workload's power.
 
 6 Clocks
 ========

@@ -60,8 +60,10 @@ synchronized inside the block for release.
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, on M8 and M9 straps. It
-is fed at M9 points under the SoC's bump array, assumed at a 40 um pitch
-for each rail, which sign-off uses as the supply sources. The block's own
+is fed at M9 points under the SoC's bump array, assumed as a 40 um square
+grid for each rail with a VSS bump on the block's origin and the VDD bumps
+offset by half a pitch both ways, which sign-off uses as the supply
+sources. Each bump needs a 16 um pad over the block's M9 straps. The block's own
 static drop is held within 2% of the supply on each rail with the SRAMs at
 full access (3 mW per 256x128 and 2 mW per 256x64). The drop of the SoC's
 grid above the block adds to this figure, so the chip budget must leave

@@ -135,3 +135,23 @@ The port-buffer miss of run 9 is gone: every port that switches meets a
 buffer. Routing passed (the router's checker, opens, shorts and the M7
 top layer). DRC had not ended when this record was committed, with 46 of
 its windows done; its result goes into the next record.
+
+6 Gate-level runs and DRC markers (run 11)
+==========================================
+
+The gate-level check alone on the layout of run 10, at eight cores,
+passed every one of its 88 runs on both netlists in 28 minutes, so the
+check fits a whole run and needs no shorter bench::
+
+  FAIL  gatesim      22 of 23 items passed, 1685 s
+          fail pending/*: nothing fails under the pending row spr:gatesim: remove the row
+
+The only failing item was the pending row itself, which is now removed.
+
+The DRC markers of section 4 were read from the raw window reports of the
+stopped run. Each lies within 40 nm of the cut line of its window, in the
+margin that the sign-off command clips away before it counts: a via pad
+or a cell-edge gate cut that lies at the cut line loses the wire or the
+gate that completes it. A check of the same seven rules over the whole
+uncut GDS of run 10, in 40 um tiles, found no marker. No flow change was
+made for them.

@@ -7,10 +7,11 @@ import argparse
 import re
 import sys
 
-# Bumps of each rail on a 50 um square grid, the two rails offset by half a
-# pitch both ways. A bump's 16 um pad lands on every M9 strap of its net
-# that runs under it.
-BUMP_PITCH_UM = 50.0
+# Bumps of each rail on a 40 um square grid that runs on past the block's
+# edges, with a VSS bump on the block's origin and the VDD bumps offset by
+# half a pitch both ways. A bump's 16 um pad feeds every M9 strap of its net
+# that runs under it, at the point nearest the bump center.
+BUMP_PITCH_UM = 40.0
 PAD_UM = 16.0
 
 
@@ -45,15 +46,15 @@ def main():
     args = parser.parse_args()
     (x0, y0, x1, y1), straps = m9_straps(args.def_file)
     print('[power]')
-    for net, offset in (('VDD', 0.5), ('VSS', 1.0)):
+    for net, offset in (('VDD', 0.5), ('VSS', 0.0)):
         points = []
         y = y0 + offset * BUMP_PITCH_UM
-        while y < y1:
+        while y - PAD_UM / 2 < y1:
             x = x0 + offset * BUMP_PITCH_UM
-            while x < x1:
+            while x - PAD_UM / 2 < x1:
                 for strap_x, low, high in straps[net]:
-                    if abs(strap_x - x) <= PAD_UM / 2 and low <= y <= high:
-                        points.append(f'["M9", {strap_x:.3f}, {y:.3f}]')
+                    if abs(strap_x - x) <= PAD_UM / 2 and low <= y + PAD_UM / 2 and high >= y - PAD_UM / 2:
+                        points.append(f'["M9", {strap_x:.3f}, {min(max(y, low), high):.3f}]')
                 x += BUMP_PITCH_UM
             y += BUMP_PITCH_UM
         if not points:

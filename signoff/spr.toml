@@ -98,29 +98,78 @@ reason = "the tester holds both resets released during shift, and the synchroniz
 # ----------------------------------------------------------------------------
 
 # Feed points where the bumps of an assumed array land on the M9 straps:
-# each rail on a 50 um grid, the rails offset by half a pitch, and a 16 um
+# each rail on a 40 um grid that runs on past the block's edges, a VSS bump
+# on the block's origin, the VDD bumps offset by half a pitch, and a 16 um
 # pad on every strap of its net beneath it. scripts/bump_sources.py writes
-# this table from the floorplan DEF whenever the outline changes.
+# this table from the layout DEF whenever the outline or the grid changes.
 [power]
 sources.VDD = [
-    ["M9", 30.080, 25.000], ["M9", 19.280, 25.000], ["M9", 73.280, 25.000], ["M9", 127.280, 25.000],
-    ["M9", 181.280, 25.000], ["M9", 170.480, 25.000], ["M9", 224.480, 25.000], ["M9", 278.480, 25.000],
-    ["M9", 267.680, 25.000], ["M9", 30.080, 75.000], ["M9", 19.280, 75.000], ["M9", 73.280, 75.000],
-    ["M9", 127.280, 75.000], ["M9", 181.280, 75.000], ["M9", 170.480, 75.000], ["M9", 224.480, 75.000],
-    ["M9", 278.480, 75.000], ["M9", 267.680, 75.000], ["M9", 30.080, 125.000], ["M9", 19.280, 125.000],
-    ["M9", 73.280, 125.000], ["M9", 127.280, 125.000], ["M9", 181.280, 125.000], ["M9", 170.480, 125.000],
-    ["M9", 224.480, 125.000], ["M9", 278.480, 125.000], ["M9", 267.680, 125.000], ["M9", 30.080, 175.000],
-    ["M9", 19.280, 175.000], ["M9", 73.280, 175.000], ["M9", 127.280, 175.000], ["M9", 181.280, 175.000],
-    ["M9", 170.480, 175.000], ["M9", 224.480, 175.000], ["M9", 278.480, 175.000], ["M9", 267.680, 175.000],
+    ["M9", 26.380, 20.000], ["M9", 20.980, 20.000], ["M9", 15.580, 20.000], ["M9", 64.180, 20.000],
+    ["M9", 58.780, 20.000], ["M9", 53.380, 20.000], ["M9", 107.380, 20.000], ["M9", 101.980, 20.000],
+    ["M9", 96.580, 20.000], ["M9", 145.180, 20.000], ["M9", 139.780, 20.000], ["M9", 134.380, 20.000],
+    ["M9", 182.980, 20.000], ["M9", 177.580, 20.000], ["M9", 172.180, 20.000], ["M9", 226.180, 20.000],
+    ["M9", 220.780, 20.000], ["M9", 215.380, 20.000], ["M9", 263.980, 20.000], ["M9", 258.580, 20.000],
+    ["M9", 253.180, 20.000], ["M9", 307.180, 20.000], ["M9", 301.780, 20.000], ["M9", 296.380, 20.000],
+    ["M9", 26.380, 60.000], ["M9", 20.980, 60.000], ["M9", 15.580, 60.000], ["M9", 64.180, 60.000],
+    ["M9", 58.780, 60.000], ["M9", 53.380, 60.000], ["M9", 107.380, 60.000], ["M9", 101.980, 60.000],
+    ["M9", 96.580, 60.000], ["M9", 145.180, 60.000], ["M9", 139.780, 60.000], ["M9", 134.380, 60.000],
+    ["M9", 182.980, 60.000], ["M9", 177.580, 60.000], ["M9", 172.180, 60.000], ["M9", 226.180, 60.000],
+    ["M9", 220.780, 60.000], ["M9", 215.380, 60.000], ["M9", 263.980, 60.000], ["M9", 258.580, 60.000],
+    ["M9", 253.180, 60.000], ["M9", 307.180, 60.000], ["M9", 301.780, 60.000], ["M9", 296.380, 60.000],
+    ["M9", 26.380, 100.000], ["M9", 20.980, 100.000], ["M9", 15.580, 100.000], ["M9", 64.180, 100.000],
+    ["M9", 58.780, 100.000], ["M9", 53.380, 100.000], ["M9", 107.380, 100.000], ["M9", 101.980, 100.000],
+    ["M9", 96.580, 100.000], ["M9", 145.180, 100.000], ["M9", 139.780, 100.000], ["M9", 134.380, 100.000],
+    ["M9", 182.980, 100.000], ["M9", 177.580, 100.000], ["M9", 172.180, 100.000], ["M9", 226.180, 100.000],
+    ["M9", 220.780, 100.000], ["M9", 215.380, 100.000], ["M9", 263.980, 100.000], ["M9", 258.580, 100.000],
+    ["M9", 253.180, 100.000], ["M9", 307.180, 100.000], ["M9", 301.780, 100.000], ["M9", 296.380, 100.000],
+    ["M9", 26.380, 140.000], ["M9", 20.980, 140.000], ["M9", 15.580, 140.000], ["M9", 64.180, 140.000],
+    ["M9", 58.780, 140.000], ["M9", 53.380, 140.000], ["M9", 107.380, 140.000], ["M9", 101.980, 140.000],
+    ["M9", 96.580, 140.000], ["M9", 145.180, 140.000], ["M9", 139.780, 140.000], ["M9", 134.380, 140.000],
+    ["M9", 182.980, 140.000], ["M9", 177.580, 140.000], ["M9", 172.180, 140.000], ["M9", 226.180, 140.000],
+    ["M9", 220.780, 140.000], ["M9", 215.380, 140.000], ["M9", 263.980, 140.000], ["M9", 258.580, 140.000],
+    ["M9", 253.180, 140.000], ["M9", 307.180, 140.000], ["M9", 301.780, 140.000], ["M9", 296.380, 140.000],
+    ["M9", 26.380, 180.000], ["M9", 20.980, 180.000], ["M9", 15.580, 180.000], ["M9", 64.180, 180.000],
+    ["M9", 58.780, 180.000], ["M9", 53.380, 180.000], ["M9", 107.380, 180.000], ["M9", 101.980, 180.000],
+    ["M9", 96.580, 180.000], ["M9", 145.180, 180.000], ["M9", 139.780, 180.000], ["M9", 134.380, 180.000],
+    ["M9", 182.980, 180.000], ["M9", 177.580, 180.000], ["M9", 172.180, 180.000], ["M9", 226.180, 180.000],
+    ["M9", 220.780, 180.000], ["M9", 215.380, 180.000], ["M9", 263.980, 180.000], ["M9", 258.580, 180.000],
+    ["M9", 253.180, 180.000], ["M9", 307.180, 180.000], ["M9", 301.780, 180.000], ["M9", 296.380, 180.000],
 ]
 sources.VSS = [
-    ["M9", 57.080, 50.000], ["M9", 46.280, 50.000], ["M9", 100.280, 50.000], ["M9", 154.280, 50.000],
-    ["M9", 143.480, 50.000], ["M9", 197.480, 50.000], ["M9", 251.480, 50.000], ["M9", 305.480, 50.000],
-    ["M9", 294.680, 50.000], ["M9", 57.080, 100.000], ["M9", 46.280, 100.000], ["M9", 100.280, 100.000],
-    ["M9", 154.280, 100.000], ["M9", 143.480, 100.000], ["M9", 197.480, 100.000], ["M9", 251.480, 100.000],
-    ["M9", 305.480, 100.000], ["M9", 294.680, 100.000], ["M9", 57.080, 150.000], ["M9", 46.280, 150.000],
-    ["M9", 100.280, 150.000], ["M9", 154.280, 150.000], ["M9", 143.480, 150.000], ["M9", 197.480, 150.000],
-    ["M9", 251.480, 150.000], ["M9", 305.480, 150.000], ["M9", 294.680, 150.000], ["M9", 57.080, 200.000],
-    ["M9", 46.280, 200.000], ["M9", 100.280, 200.000], ["M9", 154.280, 200.000], ["M9", 143.480, 200.000],
-    ["M9", 197.480, 200.000], ["M9", 251.480, 200.000], ["M9", 305.480, 200.000], ["M9", 294.680, 200.000],
+    ["M9", 7.480, 1.040], ["M9", 2.080, 1.040], ["M9", 45.280, 1.040], ["M9", 39.880, 1.040],
+    ["M9", 34.480, 1.040], ["M9", 83.080, 1.040], ["M9", 77.680, 1.040], ["M9", 72.280, 1.040],
+    ["M9", 126.280, 1.040], ["M9", 120.880, 1.040], ["M9", 115.480, 1.040], ["M9", 164.080, 1.040],
+    ["M9", 158.680, 1.040], ["M9", 153.280, 1.040], ["M9", 207.280, 1.040], ["M9", 201.880, 1.040],
+    ["M9", 196.480, 1.040], ["M9", 245.080, 1.040], ["M9", 239.680, 1.040], ["M9", 234.280, 1.040],
+    ["M9", 282.880, 1.040], ["M9", 277.480, 1.040], ["M9", 272.080, 1.040], ["M9", 315.280, 1.040],
+    ["M9", 7.480, 40.000], ["M9", 2.080, 40.000], ["M9", 45.280, 40.000], ["M9", 39.880, 40.000],
+    ["M9", 34.480, 40.000], ["M9", 83.080, 40.000], ["M9", 77.680, 40.000], ["M9", 72.280, 40.000],
+    ["M9", 126.280, 40.000], ["M9", 120.880, 40.000], ["M9", 115.480, 40.000], ["M9", 164.080, 40.000],
+    ["M9", 158.680, 40.000], ["M9", 153.280, 40.000], ["M9", 207.280, 40.000], ["M9", 201.880, 40.000],
+    ["M9", 196.480, 40.000], ["M9", 245.080, 40.000], ["M9", 239.680, 40.000], ["M9", 234.280, 40.000],
+    ["M9", 282.880, 40.000], ["M9", 277.480, 40.000], ["M9", 272.080, 40.000], ["M9", 315.280, 40.000],
+    ["M9", 7.480, 80.000], ["M9", 2.080, 80.000], ["M9", 45.280, 80.000], ["M9", 39.880, 80.000],
+    ["M9", 34.480, 80.000], ["M9", 83.080, 80.000], ["M9", 77.680, 80.000], ["M9", 72.280, 80.000],
+    ["M9", 126.280, 80.000], ["M9", 120.880, 80.000], ["M9", 115.480, 80.000], ["M9", 164.080, 80.000],
+    ["M9", 158.680, 80.000], ["M9", 153.280, 80.000], ["M9", 207.280, 80.000], ["M9", 201.880, 80.000],
+    ["M9", 196.480, 80.000], ["M9", 245.080, 80.000], ["M9", 239.680, 80.000], ["M9", 234.280, 80.000],
+    ["M9", 282.880, 80.000], ["M9", 277.480, 80.000], ["M9", 272.080, 80.000], ["M9", 315.280, 80.000],
+    ["M9", 7.480, 120.000], ["M9", 2.080, 120.000], ["M9", 45.280, 120.000], ["M9", 39.880, 120.000],
+    ["M9", 34.480, 120.000], ["M9", 83.080, 120.000], ["M9", 77.680, 120.000], ["M9", 72.280, 120.000],
+    ["M9", 126.280, 120.000], ["M9", 120.880, 120.000], ["M9", 115.480, 120.000], ["M9", 164.080, 120.000],
+    ["M9", 158.680, 120.000], ["M9", 153.280, 120.000], ["M9", 207.280, 120.000], ["M9", 201.880, 120.000],
+    ["M9", 196.480, 120.000], ["M9", 245.080, 120.000], ["M9", 239.680, 120.000], ["M9", 234.280, 120.000],
+    ["M9", 282.880, 120.000], ["M9", 277.480, 120.000], ["M9", 272.080, 120.000], ["M9", 315.280, 120.000],
+    ["M9", 7.480, 160.000], ["M9", 2.080, 160.000], ["M9", 45.280, 160.000], ["M9", 39.880, 160.000],
+    ["M9", 34.480, 160.000], ["M9", 83.080, 160.000], ["M9", 77.680, 160.000], ["M9", 72.280, 160.000],
+    ["M9", 126.280, 160.000], ["M9", 120.880, 160.000], ["M9", 115.480, 160.000], ["M9", 164.080, 160.000],
+    ["M9", 158.680, 160.000], ["M9", 153.280, 160.000], ["M9", 207.280, 160.000], ["M9", 201.880, 160.000],
+    ["M9", 196.480, 160.000], ["M9", 245.080, 160.000], ["M9", 239.680, 160.000], ["M9", 234.280, 160.000],
+    ["M9", 282.880, 160.000], ["M9", 277.480, 160.000], ["M9", 272.080, 160.000], ["M9", 315.280, 160.000],
+    ["M9", 7.480, 200.000], ["M9", 2.080, 200.000], ["M9", 45.280, 200.000], ["M9", 39.880, 200.000],
+    ["M9", 34.480, 200.000], ["M9", 83.080, 200.000], ["M9", 77.680, 200.000], ["M9", 72.280, 200.000],
+    ["M9", 126.280, 200.000], ["M9", 120.880, 200.000], ["M9", 115.480, 200.000], ["M9", 164.080, 200.000],
+    ["M9", 158.680, 200.000], ["M9", 153.280, 200.000], ["M9", 207.280, 200.000], ["M9", 201.880, 200.000],
+    ["M9", 196.480, 200.000], ["M9", 245.080, 200.000], ["M9", 239.680, 200.000], ["M9", 234.280, 200.000],
+    ["M9", 282.880, 200.000], ["M9", 277.480, 200.000], ["M9", 272.080, 200.000], ["M9", 315.280, 200.000],
 ]
