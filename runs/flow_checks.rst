@@ -62,3 +62,15 @@ Repair had put a ``CKINVDCx20`` on the path from the last flop of each to
 its output buffer, and the trace passed only cells named ``BUF``, ``INV``
 and ``HB``. Clock inverters are followed now, and all 16 chains reach their
 scan outputs.
+
+3 SRAM wrapper bench
+====================
+
+The wrapper bench writes one address twice with complementary data, checks
+that a write while ``scan_en`` is high is blocked, and reads the word back
+after a disabled cycle, on both wrappers. It now runs in ``scripts/run_bench.sh``
+with the project's macro models and passes. Built instead with the kit's
+models, which OR a write into the old word, it fails::
+
+  FAIL read after a disabled cycle: 256x64 read ffffffffffffffff, expected a5a5a5a5a5a5a5a5
+  %Fatal: sram_wrapper_tb.sv:120: Assertion failed in sram_wrapper_tb: BENCH FAIL with 6 errors

@@ -55,6 +55,16 @@ if ! verilator "${VERILATOR_FLAGS[@]}" --top-module engine_tb -Mdir "$BUILD/engi
   engine_built=0
 fi
 
+wrapper_built=1
+if ! verilator "${VERILATOR_FLAGS[@]}" --top-module sram_wrapper_tb -Mdir "$BUILD/sram_wrapper_tb" \
+       rtl/spr_sram_256x128.sv rtl/spr_sram_256x64.sv tb/models/*.v tb/sram_wrapper_tb.sv \
+       > "$BUILD/sram_wrapper_tb.build.log" 2>&1; then
+  grep -m 10 '%Error' "$BUILD/sram_wrapper_tb.build.log"
+  echo "sram_wrapper_tb: build failed, see $BUILD/sram_wrapper_tb.build.log"
+  failed=$((failed + 1))
+  wrapper_built=0
+fi
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -91,6 +101,13 @@ if [ "$engine_built" = 1 ]; then
   start=$(date +%s%N)
   "$BUILD/engine_tb/Vengine_tb" "+period_ns=$PERIOD_NS" > "$log" 2>&1
   judge "engine" "$log" $((($(date +%s%N) - start) / 1000000))
+fi
+
+if [ "$wrapper_built" = 1 ]; then
+  log="$BUILD/sram_wrapper.log"
+  start=$(date +%s%N)
+  "$BUILD/sram_wrapper_tb/Vsram_wrapper_tb" > "$log" 2>&1
+  judge "sram_wrapper" "$log" $((($(date +%s%N) - start) / 1000000))
 fi
 
 echo "$passed passed, $failed failed"
