@@ -33,7 +33,8 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 9   Whole sign-off (so-2)      151,790     +14.6      0            +9.5   none         0     35,384       ``signoff_first.rst``
 10  Routed, committed flow     151,790     +4.3       0            +8.8   none         0     35,384       ``signoff_first.rst``
 11  Gate-level runs of run 10  151,790                                                                    ``signoff_first.rst``
-12  Routed, second grid        153,193     +6.3       0            +3.8   none         0     35,644       ``power_grid.rst``
+12  Routed, second grid        153,193     +6.3       0            +3.8   none         0     35,415       ``power_grid.rst``
+13  Whole sign-off, PASS       153,186     +11.3      0            +5.2   none         0     35,415       ``signoff.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -60,4 +61,6 @@ Run 11 is the sign-off command's gate-level check alone on the layout of
 run 10, at eight cores: all 88 runs passed on both netlists in 28
 minutes. Run 12 is the committed flow with the second power grid; its WNS
 and hold are the flow's own at routing, and its static drop is the
-sign-off command's (``power_grid.rst``).
+sign-off command's (``power_grid.rst``). Run 13 is the whole
+sign-off run on the layout of run 12; it passed every check, and its
+figures are recorded in ``signoff.csv``.

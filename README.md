@@ -14,12 +14,12 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow are
-complete at full size, the layout is routed without router violations and
-streamed to GDS, and a whole sign-off run has been made on it (run 9 of
-`runs/runs.rst`, record `runs/signoff_first.rst`). Setup and hold are met
-in both modes at every corner. The items that still fail are listed in
-`signoff/pending` with their figures and under "Open" below.
+The block is **signed off**: the whole run of the sign-off command on the
+routed layout ends in `SIGNOFF PASS` (run 13, record `runs/signoff.rst`,
+figures in `runs/signoff.csv`), in both modes at the SS, TT and FF
+corners, and the project's own scripts pass on the same layout.
+`signoff/pending` is empty. The caveats of that pass, and what is left to
+do, are listed under "Open" below.
 
 RTL freeze: the RTL is frozen at commit 7e8f1b8. At freeze the block
 synthesizes to 134,341 cells (35,954 registers) and 21,467 um2 of
@@ -31,39 +31,48 @@ failing test.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` keeps
-the table of runs and a record of each. Run 9 is the layout built from the
-flow between commits b4aa44a and 119d052 on the RTL of 7e8f1b8, and run 10
-the same netlist routed by the flow of 119d052; the bench figures come
-from commit 3fa4aee. The slack figures rest on the typical-only SRAM
-timing views and are estimates.
+the table of runs and a record of each. Run 13 is the whole sign-off run
+(`runs/signoff.rst`, figures in `runs/signoff.csv`) on the layout that the
+flow of commit 2815f73 builds from the RTL of 7e8f1b8; the flow has not
+changed since. The own scripts ran on the same layout. The slack figures
+rest on the typical-only SRAM timing views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +4.3 ps (run 9: +14.6 ps) | run 10, sign-off slack |
-| AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | run 9, sign-off |
-| Hold, func and shift, at SS, TT and FF | >= 0 | +8.8 ps (FF) | run 10, sign-off slack |
-| Scan shift at 100 MHz | 10 ns | +4.59 ns setup, +8.8 ps hold | run 10, sign-off slack |
-| Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | bench `workload` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +11.3 ps | run 13, sign-off slack |
+| AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | run 13, sign-off slack |
+| Hold, func and shift, at SS, TT and FF | >= 0 | +5.2 ps (FF) | run 13, sign-off slack |
+| Scan shift at 100 MHz | 10 ns | +4.62 ns setup, +5.2 ps hold | run 13, sign-off slack |
+| Static IR drop | <= 2% per rail | VDD 1.52%, VSS 1.45% at 142 mW | run 13, sign-off ir |
+| Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | run 13, bench `workload` |
 | Engines | 3 or 4 | 4 (3 measured 6,714 against 6,667) | `runs/engines.rst` |
-| SLVT share | <= 35% of cells | 4.6% (RVT 77.8%, LVT 17.6%) | run 9, `make vt-mix` |
-| Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um, 52.8% | run 9, `make check-floorplan` |
-| Pins by edge, macros upright | as planned | no fault | run 9, `make check-floorplan` |
-| Routing layers | signal M1 to M7, supply M8 and M9 | met | run 9, sign-off routing |
-| Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | run 9, `make scan-shift` |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean | 14 ps worst | run 9, `make clock-report` |
-| Static IR drop | <= 2% per rail | see `runs/signoff_first.rst` | run 9, sign-off |
-| Cells | about 50,000 planned | 134,341 synthesized, 151,790 placed | run 9 |
+| SLVT share | <= 35% of cells | 10.7% (RVT 74.7%, LVT 14.6%) | run 13 layout, `make vt-mix` |
+| Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um, 52.8% | run 13 layout, `make check-floorplan` |
+| Pins by edge, macros upright | as planned | no fault | run 13 layout, `make check-floorplan` |
+| Routing layers | signal M1 to M7, supply M8 and M9 | met | run 13, sign-off routing |
+| Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | run 13 layout, `make scan-shift` |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean | 13.9 ps worst | run 13 layout, `make clock-report` |
+| Cells | about 50,000 planned | 134,334 synthesized, 153,186 placed | run 13, sign-off size and placement |
 
 ## Open
 
-- The sign-off command's items that still fail are listed in
-  `signoff/pending`, each with its figure and cause.
+- The sign-off figures rest on the typical-only SRAM timing views and on
+  the SRAMs' power from Liberty and the full-access figures, so slack,
+  power and drop are estimates where the SRAMs take part. DRC is judged on
+  139 of the die's 693 windows of 10 um.
 - The block has 2.7 times the planned 50,000 cells. Each engine
   synthesizes to about 24,000 to 31,000 cells against the estimate of
   10,000; the 16-row window of filter intermediates alone is 3,840
   flip-flops and about 12,000 cells an engine.
-- Leakage recovery to the product Vt mix is not yet done. RVT is already
-  78% of the cells.
+- The RTL proof of the sign-off command compares 376 of its 109,481
+  points, all in the engines' decision registers, over 20,000 random
+  cycles rather than by proof; the placed netlist is also proved equal to
+  the RTL by the equivalence tool (`make equiv`).
+- Seven mutants of the default draw survive; `runs/mutants.rst` shows for
+  each why no port can change, and the check passes with them.
+- Hold at the fast corner is met by 5.2 ps only.
+- Leakage recovery to the product Vt mix is not yet done. RVT is 75% of
+  the cells.
 
 ## Layout of the repository
 
@@ -93,6 +102,7 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | The test command: sign-off of lock, design, bench, mutants and goals, the flow through global placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `scripts/run_bench.sh` | Every testbench run in Verilator |
 | `make route` | Synthesis to routed layout, each stage rerun only when its inputs change |
+| `make ir` | The flow's own static drop estimate of the routed layout, under the bumps of the sign-off configuration |
 | `make signoff` | The routed layout to GDS, the whole sign-off run and the project's own checks |
 
 CI runs `.ci/run`, which calls `make ci`.
