@@ -7,17 +7,21 @@ POPPY_BENCH_DIR  ?= build/bench/poppy
 POPPY_RTL         = $(wildcard rtl/*.sv) $(wildcard tb/models/*.v)
 POPPY_OPTIONS     = --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(POPPY_BENCH_DIR)/cache
 
-# Every run of scripts/run_bench.sh and the engine bench, judged by the last line
+# Every run of scripts/run_bench.sh, the engine bench and the SRAM wrapper
+# bench, judged by the last line
 .PHONY: bench-poppy
 bench-poppy:
 	@mkdir -p $(POPPY_BENCH_DIR)
-	@{ scripts/run_bench.sh --runs; echo engine; } | { \
+	@{ scripts/run_bench.sh --runs; echo engine; echo sram_wrapper; } | { \
 	  failed=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
 	    if [ "$$args" = engine ]; then \
 	      $(POPPY) sim $(POPPY_RTL) tb/engine_tb.sv --top engine_tb $(POPPY_OPTIONS) \
 	        +period_ns=0.889 > $(POPPY_BENCH_DIR)/$$name.log 2>&1; \
+	    elif [ "$$args" = sram_wrapper ]; then \
+	      $(POPPY) sim rtl/spr_sram_256x128.sv rtl/spr_sram_256x64.sv $(wildcard tb/models/*.v) \
+	        tb/sram_wrapper_tb.sv --top sram_wrapper_tb $(POPPY_OPTIONS) > $(POPPY_BENCH_DIR)/$$name.log 2>&1; \
 	    else \
 	      $(POPPY) sim $(POPPY_RTL) -f tb/spr_tb.f --top spr_tb $(POPPY_OPTIONS) \
 	        $$args +period_ns=0.889 > $(POPPY_BENCH_DIR)/$$name.log 2>&1; \
