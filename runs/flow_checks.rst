@@ -69,8 +69,10 @@ scan outputs.
 The wrapper bench writes one address twice with complementary data, checks
 that a write while ``scan_en`` is high is blocked, and reads the word back
 after a disabled cycle, on both wrappers. It now runs in ``scripts/run_bench.sh``
-with the project's macro models and passes. Built instead with the kit's
-models, which OR a write into the old word, it fails::
+and in the four-state runs of ``make bench-poppy``, with the project's
+macro models, and passes in both simulators. Built instead with the kit's
+models, which OR a write into the old word, it fails in both, for example
+in Verilator::
 
   FAIL read after a disabled cycle: 256x64 read ffffffffffffffff, expected a5a5a5a5a5a5a5a5
   %Fatal: sram_wrapper_tb.sv:120: Assertion failed in sram_wrapper_tb: BENCH FAIL with 6 errors
