@@ -398,6 +398,11 @@ rows in the queue never alias in five bits. The z-scan dependencies
 order every read before the write that replaces it. Reads take even slot
 counter values and writes odd ones.
 
+The pair-write queue holds eight pairs. Every queued pair belongs to a unit
+still in flight, and at most one unit in four pushes a pair, so legal
+input keeps the queue at five pairs or fewer. The number of cycles that an
+above-line read takes is not specified, and a read may be repeated.
+
 6 Clocks, resets and modes
 ==========================
 
