@@ -18,7 +18,7 @@ HANDOFF   := $(FLOW)/handoff
 export SPR_RTL := $(RTL)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route gds ir handoff equiv early check-floorplan picture \
+.PHONY: all ci synth floorplan place cts route gds ir handoff equiv early check-floorplan layout-figures picture \
         picture-placed picture-routed bench signoff validate versions clean-flow
 
 all: place
@@ -149,6 +149,18 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/2_floorplan.def \
 	    --setup flow/setup.tcl
 	python3 scripts/bank_row_tracks.py --guides $(LAYOUT)/3_place.guide --regions $(LAYOUT)/regions.txt
+
+# Cell count, busiest 10 um windows and the pass-through crossing of the
+# placed and the routed layout, each with its own global route
+layout-figures: route
+	@for stage in 3_place:3_place 6_final:5_route; do \
+	    SPR_DESIGN=$(LAYOUT)/$${stage%%:*}.odb SPR_GUIDE=$(LAYOUT)/$${stage##*:}.guide \
+	    SPR_NORTH_Y0=$$(awk '$$1 == "north_band" { print $$3 }' $(LAYOUT)/regions.txt) \
+	    $(call layout,scripts/layout_figures.tcl,$(LAYOUT),,$(FUNC_SDC)) > $(LAYOUT)/figures_$${stage%%:*}.log 2>&1 \
+	        || { tail -5 $(LAYOUT)/figures_$${stage%%:*}.log; exit 1; }; \
+	    echo "$${stage%%:*}:"; grep '^figures:' $(LAYOUT)/figures_$${stage%%:*}.log; \
+	    python3 scripts/bank_row_tracks.py --guides $(LAYOUT)/$${stage##*:}.guide --regions $(LAYOUT)/regions.txt | tail -n 1; \
+	done
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff-bench

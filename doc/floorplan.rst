@@ -66,12 +66,16 @@ height on either side of the bank row, and the shared logic lies in the
 bands north and south of the banks and in the strips at the west and east
 edges.
 
-The regions and their contents are listed below.
+The regions and their contents are listed below. They are the floorplan's
+plan for the placer, not fences. The only placement regions are those of
+the two pass-through stages, and they are removed before repair.
 
 ================ ===================== =========================================
 Region           x range (um)          Contents
 ================ ===================== =========================================
-West strip       1.1 to 46.9           Pass-through stage 1, AXI4-Lite slave
+West strip       1.1 to 46.9           Pass-through stage 1 at the pin group,
+                                       AXI4-Lite slave, reference windows and
+                                       SATD of engines 0 and 1
 West engines     63.6 to 118.3         Engines 0 and 1
 Bank row         118.3 to 203.2        B0 to B3 and the crossbar channel
 North band       118.3 to 203.2        Intake, scheduler, predictor, result
@@ -79,14 +83,36 @@ North band       118.3 to 203.2        Intake, scheduler, predictor, result
 South band       118.3 to 203.2        Fetch request and return, mode decision
                  (y 1.1 to 13.0)
 East engines     203.2 to 257.8        Engines 2 and 3
-East strip       274.5 to 320.4        Pass-through stage 2
+East strip       274.5 to 320.4        Pass-through stage 2 at the pin group,
+                                       reference windows of engines 2 and 3
 ================ ===================== =========================================
 
 The pass-through bus enters on the west edge and leaves on the east edge.
-Its two stages are guided into the north ends of the two strips, and its
-nets cross in the north band on M4 to M6, away from the bank row, where M6
-is the only free horizontal layer. After global routing the worst cut
-across the bank row uses 40.6% of the M6 tracks, against a budget of 60%.
+During global placement each of its two stages is held in a region of its
+own beside the pin group of its edge, as tall as the pin group (about 72
+um) and 3.4 um wide, which is its 264 registers at about 40% of the rows.
+The placer keeps all other cells out of a region, so the regions are
+removed before repair. Repair and hold buffers on the bus then go where
+its wires run, and the rest of both strips takes engine logic, mostly the
+reference windows of the nearest engines. The crossing nets are held to
+M4 to M6 and run in the north band, away from the bank row, where M6 is
+the only free horizontal layer.
+
+The strips' north halves hold the registers below after routing (run 14).
+
+================================ ============== ==============
+Unit                             West strip     East strip
+================================ ============== ==============
+Pass-through stage               264            264
+Engine reference windows         1,682          2,891
+Engine SATD                      1,192          28
+Engine vertical filters          0              161
+AXI4-Lite slave and result       194            0
+================================ ============== ==============
+
+Global routing of run 14 puts all of the crossing nets' guides in the
+north band, 43% on M4 and 44% on M6, and the worst cut across the bank row
+uses 37.3% of the M6 tracks, against a budget of 60%.
 
 4 Pins
 ======

@@ -57,24 +57,49 @@ proc stage_registers {pattern direction} {
     return [lsort -unique $found]
 }
 
-# The stages keep to the north ends of the strips, so that the bus crosses
-# the north band on M4 and M6 and leaves the bank row its M6 tracks.
-proc guide_region {name box insts} {
+# Each stage keeps to the pin group of its edge, so that the bus crosses the
+# north band on M4 to M6 and leaves the bank row its M6 tracks. The placer
+# keeps every other cell out of a region, so each region is sized for its
+# stage alone, about 40% full, and is removed once global placement is done.
+proc stage_region {name pattern side insts} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set pin_y {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend pin_y [$box yMin] [$box yMax] }
+        }
+    }
+    set y0 [tcl::mathfunc::min {*}$pin_y]
+    set y1 [tcl::mathfunc::max {*}$pin_y]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set site  [[lindex [$block getRows] 0] getSite]
+    set pitch [$site getWidth]
+    set width [expr {int(ceil($area / 0.4 / ($y1 - $y0) / $pitch)) * $pitch}]
+    set core  [$block getCoreArea]
+    if {$side eq "west"} {
+        set x0 [$core xMin]
+        set x1 [expr {$x0 + $width}]
+    } else {
+        set x1 [$core xMax]
+        set x0 [expr {$x1 - $width}]
+    }
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
     foreach inst $insts { $region addInst $inst }
-    return [llength $insts]
+    puts [format "place: %s region of %.2f x %.2f um for %d registers" $name \
+              [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] [llength $insts]]
 }
 
-set row_top [lindex [dict get $regions bank_row] 3]
-lassign [dict get $regions west_strip] west_x0 west_y0 west_x1 west_y1
-lassign [dict get $regions east_strip] east_x0 east_y0 east_x1 east_y1
 set stage_in  [stage_registers pt_in_data* in]
 set stage_out [stage_registers pt_out_data* out]
-guide_region passthru_in  [list $west_x0 $row_top $west_x1 $west_y1] $stage_in
-guide_region passthru_out [list $east_x0 $row_top $east_x1 $east_y1] $stage_out
+stage_region passthru_in  pt_in_data*  west $stage_in
+stage_region passthru_out pt_out_data* east $stage_out
 puts "place: pass-through stages of [llength $stage_in] and [llength $stage_out] registers"
 
 set crossing {}
@@ -105,6 +130,10 @@ global_placement -timing_driven -density $density -incremental
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+
+# Repair buffers would otherwise join the region of the cell that they
+# drive, and the long crossing nets would get all their buffers at the edge.
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 
