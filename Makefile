@@ -208,11 +208,11 @@ vt-mix:
 	  [ $$status = 0 ]
 
 # Insertion delay and skew of both clocks and of the port registers, at the
-# slow and the fast corner
+# slow, typical and fast corners
 clock-report:
 	@mkdir -p $(SCRIPTS)/clock
 	@failed=0; \
-	  for corner in slow fast; do \
+	  for corner in slow typical fast; do \
 	    SPR_DESIGN=$(CLOCK_DESIGN) SPR_CORNER=$$corner SPR_WORK=$(SCRIPTS)/clock \
 	        $(call layout,scripts/clock_report.tcl,$(SCRIPTS)/clock,,$(FUNC_SDC)) \
 	        > $(SCRIPTS)/clock/clock_$$corner.log 2>&1 || failed=1; \

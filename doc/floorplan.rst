@@ -164,11 +164,62 @@ workload's power.
 
 ``clk`` drives one balanced tree of LVT buffers on M4 to M7, with the SRAM
 clock pins on the register tree. ``axi_clk`` drives its own tree of the
-same buffer cells, balanced to the insertion delay of ``clk`` so that the
-paths between the two clocks track over corners. Register groups of eight
-bits or more that share an enable are gated by ``ICGx1_ASAP7_75t_R``
+same buffer cells. Its 130 registers need a tree of only four levels, so
+a chain of ``BUFx12f_ASAP7_75t_L`` cells, the tree's own root cell, is
+placed at the ``axi_clk`` port and lengthened one cell at a time until
+the mean insertion delay of ``axi_clk`` at the slow corner is nearest that
+of ``clk`` (17 cells in run 14). Chain and tree use the same cells as the
+``clk`` tree, so the two clocks track over corners. Register groups of
+eight bits or more that share an enable are gated by ``ICGx1_ASAP7_75t_R``
 cells, and each engine's datapath has a gate that stops it while the
 engine has no unit. Every gate's test enable is ``scan_en``.
+
+The mean insertion delays of run 14, from ``make clock-report`` on the
+extracted layout, are listed below. The report fails when the two means
+lie more than the 20 ps port skew apart at any corner.
+
+======== ============ ============ ============
+Corner   ``clk`` (ps) ``axi_clk``  Difference
+                      (ps)         (ps)
+======== ============ ============ ============
+SS       365.8        365.0        -0.8
+TT       277.0        273.2        -3.7
+FF       227.2        221.6        -5.6
+======== ============ ============ ============
+
+6.1 Hold margin
+---------------
+
+Hold is repaired at both corners behind the tree and again after global
+routing, with a margin of 18 ps. Inside a block that chip timing reads
+flat, hold can come out 4 to 6 ps worse than in the block alone, and the
+flow's own estimate at the fast corner was up to 5 ps better than the
+sign-off timing of the same layout on the paths that cross between the
+clocks. The margin keeps every register-to-register path within ``clk``
+above 10 ps at sign-off with both allowances taken.
+
+The margin was set from two routed layouts of the same placement (runs
+14a and 14) and from the sign-off timing of run 13, whose flow repaired
+to 10 ps. The figures are listed below. Hold is that of the sign-off
+command's ``func`` mode at FF.
+
+=============================================== =========== ===========
+Figure                                          10 ps       18 ps
+=============================================== =========== ===========
+Hold buffers added by the flow (runs 14a, 14)   7,876       13,958
+Cells (runs 14a, 14)                            152,437     158,530
+Worst hold within ``clk`` (runs 13, 14)         +8.6 ps     +14.6 ps
+Hold endpoints under 15 ps (runs 13, 14)        2,178       99
+Worst hold of all (runs 13, 14)                 +5.2 ps     +6.2 ps
+=============================================== =========== ===========
+
+The margin cost 6,082 hold buffers, about 4% of the cells and 460 um2.
+The six endpoints still under 10 ps at FF all start at a port or in the
+other clock. The worst, +6.2 ps, runs from the chain 15 lockup latch on
+``axi_clk`` to the first ``clk`` flop of that chain, and it already
+carries the 20 ps port-skew allowance in its uncertainty. The port paths,
+the worst at +9.3 ps from ``ref_rsp_data[100]``, are timed again in chip
+timing from the block's Liberty views.
 
 7 Scan
 ======

@@ -156,10 +156,11 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired at both corners with 10 ps in hand for routing and for
-# the difference between these estimates and extraction.
+# Hold is repaired at both corners to the block's hold margin (see the
+# floorplan document, section on clocks).
+set hold_margin 18
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

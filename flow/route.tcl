@@ -30,8 +30,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold is repaired at both corners, as behind the tree.
-repair_timing -hold -hold_margin 10
+# Hold is repaired at both corners to the same margin as behind the tree.
+set hold_margin 18
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

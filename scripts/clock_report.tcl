@@ -25,7 +25,7 @@ if {[file extension $design] eq ".odb"} {
     read_def $design
 }
 
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {L R SL} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
@@ -194,10 +194,16 @@ foreach clock [dict keys $periods] {
     }
 }
 
+# The constraints allow the two clock ports 20 ps apart at the block, and
+# the chip balances its clock ports to the mean insertion delays given here.
 if {[dict exists $means clk] && [dict exists $means axi_clk]} {
-    puts [format "axi_clk mean %+.1f ps from the clk mean" [expr {[dict get $means axi_clk] - [dict get $means clk]}]]
+    set apart [expr {[dict get $means axi_clk] - [dict get $means clk]}]
+    puts [format "axi_clk mean %+.1f ps from the clk mean, limit 20.0 ps" $apart]
+    if {abs($apart) > 20.0} {
+        lappend faults [format "axi_clk lies %.1f ps from clk, over 20.0 ps" $apart]
+    }
 }
 
 foreach fault $faults { puts "FAIL $corner: $fault" }
-puts "clock report: [expr {[llength $faults] ? "port registers off the mean" : "port registers near the mean"}] at the $corner corner"
+puts "clock report: [expr {[llength $faults] ? "[llength $faults] faults" : "clocks balanced and port registers near the mean"}] at the $corner corner"
 exit [expr {[llength $faults] ? 1 : 0}]
