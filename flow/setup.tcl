@@ -27,9 +27,10 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 # Setup is repaired and judged at the slow corner, hold at both. The SRAM
 # views are typical only and stand in at both corners. A session that
 # writes timing views names one corner in SPR_CORNER and loads it alone.
+# The typical corner is loaded only where a session names it.
 set corners {slow SS fast FF}
 if {[info exists ::env(SPR_CORNER)] && $::env(SPR_CORNER) ne ""} {
-    set corners [dict filter $corners key $::env(SPR_CORNER)]
+    set corners [dict filter {slow SS typ TT fast FF} key $::env(SPR_CORNER)]
 }
 define_corners {*}[dict keys $corners]
 
