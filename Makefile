@@ -13,7 +13,6 @@ FLOW      := build/flow
 SYNTH     := $(FLOW)/synth
 LAYOUT    := $(FLOW)/layout
 STAMPS    := $(FLOW)/stamps
-HANDOFF   := $(FLOW)/handoff
 
 export SPR_RTL := $(RTL)
 
@@ -41,8 +40,6 @@ PLACE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/place.tcl flow/scan_sti
 CTS_SOURCES       := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/cts.tcl $(FUNC_SDC)
 ROUTE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/route.tcl $(FUNC_SDC)
 GDS_SOURCES       := flow/gds.py
-HANDOFF_SOURCES   := flow/setup.tcl flow/handoff.tcl constraints/func.sdc constraints/shift.sdc \
-                     $(wildcard scripts/vt_mix.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -65,9 +62,6 @@ route: cts
 
 gds: route
 	@$(MAKE) --no-print-directory $(LAYOUT)/6_final.gds
-
-handoff: gds
-	@$(MAKE) --no-print-directory $(HANDOFF)/spr.gds
 
 $(SYNTH)/spr.v: $(call stamp,synth,$(SYNTH_SOURCES))
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -116,22 +110,110 @@ ir: gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing view is written in a session that loads that corner
-# alone. The abstract comes from the slow session.
-$(HANDOFF)/spr.gds: $(call stamp,handoff,$(HANDOFF_SOURCES) $(wildcard $(LAYOUT)/6_final.gds))
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	    SPR_CORNER=$$corner SPR_HANDOFF=$(HANDOFF) \
-	    $(call layout,flow/handoff.tcl,$(LAYOUT),$(LAYOUT)/6_final.v,$(FUNC_SDC)) > $(HANDOFF)/handoff_$$corner.log 2>&1 \
-	        || { grep -E 'Error|ERROR' $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(LAYOUT)/6_final.v $(HANDOFF)/spr.v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	$(if $(wildcard scripts/vt_mix.tcl),SPR_DESIGN=$(LAYOUT)/6_final.odb \
-	    $(call layout,scripts/vt_mix.tcl,$(LAYOUT),$(LAYOUT)/6_final.v,$(FUNC_SDC)) > $(HANDOFF)/vt_mix.txt 2>&1 \
-	    || (cat $(HANDOFF)/vt_mix.txt; false),@echo "handoff: scripts/vt_mix.tcl is missing, no Vt-mix report")
-	cp $(LAYOUT)/6_final.gds $@
-	@ls $(HANDOFF)
+HANDOFF      := build/handoff
+ECO          ?= build/eco
+VIEW_CORNERS := slow typ fast
+HANDOFF_JOBS ?= 2
+
+.PHONY: handoff-closed handoff-eco handoff-views handoff-fault handoff-excerpt
+
+handoff: handoff-closed handoff-eco
+
+# The views of one database are made by a make call of their own, which
+# names the database's folder in DATABASE and the views' folder in VIEWS.
+handoff-closed: gds
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views \
+	    DATABASE=$(LAYOUT) VIEWS=$(HANDOFF)/closed VT_RECOVERY=0
+
+handoff-eco: $(ECO)/6_final.gds
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views \
+	    DATABASE=$(ECO) VIEWS=$(HANDOFF)/eco VT_RECOVERY=1
+
+# $(call check_views,SDC,WORK_DIR,LIBERTY_FILES,LEF) checks the views
+# against the routed block in DATABASE. It reads the constraints of one
+# mode back alone and compares them with the timer's own writing of the
+# mode's constraints, work/MODE_written.sdc beside them.
+check_views = SPR_LIBERTY="$(strip $(3))" SPR_LEF="$(strip $(4))" SPR_WORK=$(2) \
+              SPR_REFERENCE=$(dir $(1))work/$(basename $(notdir $(1)))_written.sdc \
+              $(call layout,scripts/check_views.tcl,$(DATABASE),,$(1)) \
+              > $(2)/check_$(basename $(notdir $(1))).log 2>&1
+
+ifdef VIEWS
+
+VIEW_WORK := $(VIEWS)/work
+VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/spr_func_%.lib)
+VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS)/spr_%.spef)
+VIEW_SDC  := $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+SESSION   := $(DATABASE)/6_final.odb flow/setup.tcl
+
+handoff-views: $(VIEWS)/check.txt
+	@cat $(VIEWS)/vt_mix.txt $<
+
+$(VIEW_WORK):
+	mkdir -p $@
+
+$(VIEWS)/spr.gds: $(DATABASE)/6_final.gds | $(VIEW_WORK)
+	cp $< $@
+
+$(VIEWS)/spr.v: $(DATABASE)/6_final.v | $(VIEW_WORK)
+	cp $< $@
+
+$(VIEWS)/spr.lef: $(SESSION) flow/handoff_lef.tcl | $(VIEW_WORK)
+	SPR_VIEWS=$(VIEWS) $(call layout,flow/handoff_lef.tcl,$(DATABASE),,$(FUNC_SDC)) \
+	    > $(VIEW_WORK)/lef.log 2>&1 || (tail -n 20 $(VIEW_WORK)/lef.log; false)
+
+# Each corner's session loads that corner alone.
+$(VIEWS)/spr_func_%.lib $(VIEWS)/spr_%.spef: $(SESSION) flow/handoff.tcl $(FUNC_SDC) | $(VIEW_WORK)
+	SPR_CORNER=$* SPR_VIEWS=$(VIEWS) $(call layout,flow/handoff.tcl,$(DATABASE),,$(FUNC_SDC)) \
+	    > $(VIEW_WORK)/corner_$*.log 2>&1 || (grep -E 'Error|ERROR' $(VIEW_WORK)/corner_$*.log; false)
+
+$(VIEWS)/%.sdc: $(SESSION) $(DATABASE)/6_final.spef flow/handoff_sdc.tcl constraints/%.sdc | $(VIEW_WORK)
+	SPR_VIEWS=$(VIEWS) $(call layout,flow/handoff_sdc.tcl,$(DATABASE),,constraints/$*.sdc) \
+	    > $(VIEW_WORK)/sdc_$*.log 2>&1 || (grep -E 'Error|ERROR' $(VIEW_WORK)/sdc_$*.log; false)
+
+$(VIEWS)/vt_mix.txt: $(DATABASE)/6_final.odb scripts/vt_mix.tcl | $(VIEW_WORK)
+	@SPR_DESIGN=$< SPR_VT_RECOVERY=$(VT_RECOVERY) \
+	    $(call layout,scripts/vt_mix.tcl,$(VIEW_WORK),,$(FUNC_SDC)) > $(VIEW_WORK)/vt_mix.log 2>&1; \
+	  status=$$?; \
+	  { echo "database $(DATABASE)"; sed -n '/^vt mix of/,$$p' $(VIEW_WORK)/vt_mix.log; } > $@; \
+	  [ $$status = 0 ] || { cat $@; false; }
+
+$(VIEWS)/check.txt: $(VIEWS)/spr.gds $(VIEWS)/spr.v $(VIEWS)/spr.lef $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) \
+                    $(VIEWS)/vt_mix.txt scripts/check_views.tcl
+	@failed=0; \
+	  $(call check_views,$(VIEWS)/func.sdc,$(VIEW_WORK),$(VIEW_LIBS),$(VIEWS)/spr.lef) || failed=1; \
+	  $(call check_views,$(VIEWS)/shift.sdc,$(VIEW_WORK),,) || failed=1; \
+	  grep -h -E '^(check|FAIL|Error)' $(VIEW_WORK)/check_func.log $(VIEW_WORK)/check_shift.log > $@.new; \
+	  [ $$failed = 0 ] || { cat $@.new; false; }
+	@mv $@.new $@
+
+endif
+
+# Excerpts of both databases' views for the run record
+handoff-excerpt:
+	python3 scripts/handoff_excerpt.py $(HANDOFF) > runs/handoff_excerpt.rst
+
+# The check must fail on a copy of the closed database's views in which the
+# typical Liberty view lacks md_valid, the abstract lacks scan_out[3] and
+# the functional constraints lack the largest input delay of md_ready.
+FAULT := $(HANDOFF)/fault
+
+handoff-fault: DATABASE = $(LAYOUT)
+handoff-fault:
+	rm -rf $(FAULT) && mkdir -p $(FAULT)/work
+	python3 scripts/drop_view_pin.py $(HANDOFF)/closed/spr_func_typ.lib md_valid > $(FAULT)/spr_func_typ.lib
+	python3 scripts/drop_view_pin.py $(HANDOFF)/closed/spr.lef 'scan_out[3]' > $(FAULT)/spr.lef
+	grep -v '^set_input_delay .* -max .*{md_ready}' $(HANDOFF)/closed/func.sdc > $(FAULT)/func.sdc
+	cp $(HANDOFF)/closed/work/func_written.sdc $(FAULT)/work/
+	@$(call check_views,$(FAULT)/func.sdc,$(FAULT), \
+	      $(HANDOFF)/closed/spr_func_slow.lib $(FAULT)/spr_func_typ.lib $(HANDOFF)/closed/spr_func_fast.lib, \
+	      $(FAULT)/spr.lef); \
+	  status=$$?; \
+	  grep -E '^(check|FAIL|Error)' $(FAULT)/check_func.log; \
+	  [ $$status != 0 ] && grep -q 'md_valid is missing' $(FAULT)/check_func.log \
+	      && grep -q 'scan_out\[3\] is missing' $(FAULT)/check_func.log \
+	      && grep -q 'lacks: set_input_delay .*md_ready' $(FAULT)/check_func.log \
+	      && echo "handoff-fault: the check failed on all three faults, as it must"
 
 # ----------------------------------------------------------------------------
 # Checks

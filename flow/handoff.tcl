@@ -1,34 +1,27 @@
 # ============================================================================
-# handoff.tcl  abstract, parasitics and timing view of one corner
+# handoff.tcl  parasitics and timing view of one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set handoff_dir $::env(SPR_HANDOFF)
-set corner      [lindex [dict keys $corners] 0]
+set views_dir $::env(SPR_VIEWS)
+set work_dir  $views_dir/work
+set corner    [lindex [dict keys $corners] 0]
 if {[dict size $corners] != 1} { error "handoff: name one corner in SPR_CORNER" }
 
 read_db $build_dir/6_final.odb
 
 # ----------------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------------
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/spr.lef
-}
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform has one set of extraction rules, so both corners' files hold
-# the same wires.
+# The platform has one set of extraction rules, so every corner's file
+# holds the same wires.
 load_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/spr_$corner.spef
-read_spef $handoff_dir/spr_$corner.spef
+write_spef $views_dir/spr_$corner.spef
+read_spef $views_dir/spr_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing view
@@ -40,7 +33,7 @@ read_spef $handoff_dir/spr_$corner.spef
 set source [open $sdc_file]
 set text   [read $source]
 close $source
-set views_sdc $build_dir/func_views.sdc
+set views_sdc $work_dir/func_views_$corner.sdc
 set copy [open $views_sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
 close $copy
@@ -51,8 +44,8 @@ set_propagated_clock [all_clocks]
 
 # The arrivals asked for by the constraints fix each net's model, so the
 # parasitics are read again behind them.
-read_spef $handoff_dir/spr_$corner.spef
+read_spef $views_dir/spr_$corner.spef
 
 write_timing_model -corner $corner -library_name spr_func_$corner -cell_name spr \
-    $handoff_dir/spr_func_$corner.lib
-puts "handoff: wrote the $corner view and parasitics to $handoff_dir"
+    $views_dir/spr_func_$corner.lib
+puts "handoff: wrote the $corner view and parasitics of $build_dir"
