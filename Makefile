@@ -270,7 +270,7 @@ ci: validate bench place equiv early check-floorplan
 include tools/poppy.mk
 include tools/scan.mk
 
-.PHONY: own-checks vt-mix clock-report
+.PHONY: own-checks vt-mix clock-report signoff-closed
 
 SCRIPTS      := build/scripts
 newest        = $(shell ls -t $(1) 2>/dev/null | head -n 1)
@@ -306,21 +306,34 @@ own-checks: scan-shift reset-known vt-mix clock-report check-floorplan
 
 # The command runs first and the own scripts after it, whatever it found.
 # Its verdict OPEN leaves the block not signed off, as the last line says,
-# but only FAIL or ERROR, or a failed script, fails this target.
-signoff: gds
+# but only FAIL or ERROR, or a failed script, fails the target. The whole
+# run needs up to 38 GB at six cores.
+SIGNOFF_FLAGS ?= -j 6 --record
+
+# $(call signoff_run,NAME,CONFIG,DATABASE,VT_RECOVERY)
+define signoff_run
 	@mkdir -p build/signoff
-	@{ signoff run $(CONFIG) --out build/signoff/spr; echo $$? > build/signoff/spr.status; } 2>&1 \
-	    | tee build/signoff/spr.log
+	@{ signoff run $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1); echo $$? > build/signoff/$(1).status; } 2>&1 \
+	    | tee build/signoff/$(1).log
 	@failed=0; \
-	  [ "$$(cat build/signoff/spr.status)" = 0 ] || failed=1; \
+	  [ "$$(cat build/signoff/$(1).status)" = 0 ] || failed=1; \
 	  own=passed; \
-	  $(MAKE) --no-print-directory -k own-checks VT_DESIGN=$(ROUTED) CLOCK_DESIGN=$(ROUTED) || own=failed; \
+	  rm -f build/signoff/$(1).own.failed; \
+	  { $(MAKE) --no-print-directory -k own-checks VT_DESIGN=$(3) CLOCK_DESIGN=$(3) VT_RECOVERY=$(4) \
+	      || touch build/signoff/$(1).own.failed; } 2>&1 | tee build/signoff/$(1).own.log; \
+	  [ -e build/signoff/$(1).own.failed ] && own=failed; \
 	  [ $$own = passed ] || failed=1; \
-	  verdict=$$(grep -E '^SIGNOFF ' build/signoff/spr.log | tail -n 1); \
+	  verdict=$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -n 1); \
 	  state="not signed off"; \
 	  [ "$$verdict" = "SIGNOFF PASS" ] && [ $$own = passed ] && state="signed off"; \
-	  echo "signoff: $${verdict:-no verdict}, own scripts $$own, $$state"; \
+	  echo "signoff $(1): $${verdict:-no verdict}, own scripts $$own, $$state"; \
 	  [ $$failed = 0 ]
+endef
+
+signoff: signoff-closed
+
+signoff-closed: gds
+	$(call signoff_run,spr,$(CONFIG),$(ROUTED),0)
 
 versions:
 	@$(tool_versions)
