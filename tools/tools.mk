@@ -10,6 +10,9 @@
 synthesize = SPR_TOP=spr SPR_SDC=$(2) SPR_THREADS=$(THREADS) \
              gatesyn --run-record $(1)/run.json tools/synth.tcl $(1)
 
+# $(call synthesis_summary,OUT_DIR) prints cells, registers and the estimate
+synthesis_summary = grep -h 'FLOW-040' $(1)/synth.log | cut -c1-200
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -17,6 +20,9 @@ synthesize = SPR_TOP=spr SPR_SDC=$(2) SPR_THREADS=$(THREADS) \
 # $(call layout,SCRIPT,BUILD_DIR,NETLIST,SDC)
 layout = SPR_BUILD=$(2) SPR_NETLIST=$(3) SPR_SDC=$(4) SPR_THREADS=$(THREADS) \
          laypnr -threads $(THREADS) -exit $(1)
+
+# Message of global routing on edges over their adjusted capacity
+overflow_message := GRT-9010
 
 # ----------------------------------------------------------------------------
 # Equivalence
