@@ -72,7 +72,7 @@ handoff: gds
 $(SYNTH)/spr.v: $(call stamp,synth,$(SYNTH_SOURCES))
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
 	$(call synthesize,$(SYNTH),$(FUNC_SDC)) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; false)
-	@grep -h 'FLOW-040' $(SYNTH)/synth.log | cut -c1-200
+	@$(call synthesis_summary,$(SYNTH))
 
 $(LAYOUT)/2_floorplan.def: $(call stamp,floorplan,$(FLOORPLAN_SOURCES) $(wildcard $(SYNTH)/spr.v))
 	mkdir -p $(LAYOUT)
@@ -83,7 +83,7 @@ $(LAYOUT)/2_floorplan.def: $(call stamp,floorplan,$(FLOORPLAN_SOURCES) $(wildcar
 $(LAYOUT)/3_place.def: $(call stamp,place,$(PLACE_SOURCES) $(wildcard $(LAYOUT)/2_floorplan.def))
 	$(call layout,flow/place.tcl,$(LAYOUT),$(SYNTH)/spr.v,$(FUNC_SDC)) > $(LAYOUT)/3_place.log 2>&1 \
 	    || (grep -E 'Error|ERROR|flow check|Warning: ' $(LAYOUT)/3_place.log | head -40; false)
-	@grep -E '^place:|scan stitch|flow check|GRT-9010' $(LAYOUT)/3_place.log
+	@grep -E '^place:|scan stitch|flow check|$(overflow_message)' $(LAYOUT)/3_place.log
 	@cat $(LAYOUT)/3_place_report.txt | grep -E '^(setup|cells|density)'
 
 $(LAYOUT)/4_cts.def: $(call stamp,cts,$(CTS_SOURCES) $(wildcard $(LAYOUT)/3_place.def))
@@ -173,7 +173,7 @@ ci: validate bench place equiv early check-floorplan
 # Sign-off
 # ----------------------------------------------------------------------------
 
-include tools/poppy.mk
+include tools/simulator.mk
 include tools/scan.mk
 
 .PHONY: own-checks vt-mix clock-report

@@ -69,7 +69,7 @@ scan outputs.
 The wrapper bench writes one address twice with complementary data, checks
 that a write while ``scan_en`` is high is blocked, and reads the word back
 after a disabled cycle, on both wrappers. It now runs in ``scripts/run_bench.sh``
-and in the four-state runs of ``make bench-poppy``, with the project's
+and in the four-state runs of ``make bench-four-state``, with the project's
 macro models, and passes in both simulators. Built instead with the kit's
 models, which OR a write into the old word, it fails in both, for example
 in Verilator::

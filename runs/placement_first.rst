@@ -45,7 +45,7 @@ Scan chains                    16 of 2,278 to   within 5%
 
 The global route estimate left 96 gcell edges over their adjusted
 capacity by 104 tracks in all, each with free tracks, so no edge is over
-its real capacity (GRT-9010).
+its real capacity.
 
 3 Failing paths
 ===============

@@ -35,7 +35,7 @@ Repair started from -39.2 ps on ``u_org_buffer.link_ready_q`` and 12
 failing endpoints, and ended at +16.1 ps by its own estimate after 693
 buffers, 324 removed ones and 87 Vt swaps. The global route estimate left
 36 gcell edges over their adjusted capacity by 38 tracks, each with free
-tracks (GRT-9010).
+tracks.
 
 2 Early sign-off
 ================

@@ -14,7 +14,7 @@ views on the RTL as it stood, with the scan enable on the clock gates. The
 layout holds 152,103 cells (fill, decap and taps aside) in 35,384 um2 with
 the macros, at 55.6% utilization. Detailed routing ended with no DRC
 marker, and global routing left 35 gcell edges over their adjusted
-capacity by one track each, all with free tracks (GRT-9010), so nothing
+capacity by one track each, all with free tracks, so nothing
 overflowed.
 
 The earlier flow was run first on the same netlist and scan swap, and
@@ -80,7 +80,7 @@ lightly loaded buffer of the chain adds about 15 ps where a level of the
 ``clk`` tree adds about 40. The depth of the plan is therefore not met,
 while the tracking that it aims at is measured above.
 
-Estimates now take the extraction rules (``set_extraction_rules_file``).
+Estimates now take the platform's extraction rules.
 With the platform's wire values alone, the placement estimate of the
 ``clk`` tree came out 27 ps slower than extraction at the slow corner, and
 a chain balanced on it ended 24 ps late after routing. With the rules the

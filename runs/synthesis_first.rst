@@ -40,8 +40,8 @@ whole block has 22,907 um2 of standard cells beside 9,129 um2 of macros.
 2 Vt mix and clock gating
 =========================
 
-The leakage price of 0.10 keeps SLVT to 7.5% of the cells. The mix of the
-whole netlist is given below.
+The leakage weight of the synthesis script keeps SLVT to 7.5% of the
+cells. The mix of the whole netlist is given below.
 
 ====== ========= =======
 Vt     Cells     Share
@@ -53,8 +53,8 @@ SLVT   11,023    7.5%
 
 The first run gated every enable of two bits or more, which gave 5,612
 clock gates for 32,898 bits, or six bits a gate. A least group of eight
-bits (``set_clock_gating -min_bits 8``) brought that to 4,156 gates for
-32,702 bits and 3,600 fewer cells (151,413 before).
+bits brought that to 4,156 gates for 32,702 bits and 3,600 fewer cells
+(151,413 before).
 
 3 Timing by the estimate
 ========================
@@ -71,7 +71,7 @@ clock.
   ``rate_context_q`` to ``term_q``.
 
 ``spr_decision.sv`` also reads ``stored_valid_q`` and ``stored_q`` (nine
-entries) at an index that can pass their end (warning SV-276), which
+entries) at an index that can pass their end, as synthesis warns, which
 leaves the value open in the RTL, so the equivalence check takes the
 reference's x as any value there.
 
