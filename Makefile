@@ -151,7 +151,19 @@ check-floorplan: place
 	python3 scripts/bank_row_tracks.py --guides $(LAYOUT)/3_place.guide --regions $(LAYOUT)/regions.txt
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff-bench
+	@$(MAKE) --no-print-directory bench-sources bench-goals
+
+.PHONY: bench-sources bench-goals
+
+# Mutants need the sources alone.
+bench-sources:
+	signoff run $(CONFIG) --only lock,design,mutants --out build/signoff-bench
+
+# The goals take the throughput from the bench runs and the die area from
+# the placement check, here on the placed layout in place of the routed one.
+bench-goals: place
+	signoff run $(CONFIG) --only bench,placement,goals -D layout=$(LAYOUT)/3_place.def \
+	    --out build/signoff-goals
 
 validate:
 	signoff validate $(CONFIG)

@@ -98,3 +98,13 @@ output_pct = [0.0, 40.0]
 figure = "ctu_cycles_x_engines"
 value  = "bench_ctu_cycles * bench_engines"
 max    = 20000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1.6:1 at 53% starting utilization of the frozen
+# netlist, core 319.3 x 199.5 um in a die of 321.5 x 201.7 um
+[[goal]]
+figure = "die_area_um2"
+max    = 64836

@@ -9,9 +9,14 @@ design  = "design.json"
 # of clk at the ports.
 related_clocks = [["clk", "axi_clk"]]
 
+# CI judges the placed layout of its own flow with -D layout=...3_place.def,
+# so that the die-area goal has a figure there too.
+[vars]
+layout = "build/flow/layout/6_final.def"
+
 [files]
 synth = "build/flow/synth/spr.v"
-def   = "build/flow/layout/6_final.def"
+def   = "$layout"
 gds   = "build/flow/layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
