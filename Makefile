@@ -143,7 +143,7 @@ equiv: place
 
 # Constraints and taps of the placed layout in every mode and corner
 early: place
-	signoff run $(CONFIG) --early $(LAYOUT)/3_place.def
+	signoff run $(CONFIG) -j $(THREADS) --early $(LAYOUT)/3_place.def
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/2_floorplan.def \
@@ -155,14 +155,14 @@ bench:
 
 .PHONY: bench-sources bench-goals
 
-# Mutants need the sources alone.
+# Coverage and mutants need the sources alone, so they run beside the flow.
 bench-sources:
-	signoff run $(CONFIG) --only lock,design,mutants --out build/signoff-bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,coverage,mutants --out build/signoff-bench
 
 # The goals take the throughput from the bench runs and the die area from
 # the placement check, here on the placed layout in place of the routed one.
 bench-goals: place
-	signoff run $(CONFIG) --only bench,placement,goals -D layout=$(LAYOUT)/3_place.def \
+	signoff run $(CONFIG) -j $(THREADS) --only bench,placement,goals -D layout=$(LAYOUT)/3_place.def \
 	    --out build/signoff-goals
 
 validate:
@@ -178,7 +178,15 @@ picture-routed: route
 	SPR_DEF=$(LAYOUT)/6_final.def SPR_IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture_routed.log 2>&1
 
-ci: validate bench place equiv early check-floorplan
+.PHONY: ci-layout
+
+# Two lanes of THREADS each, with the output of every target kept together.
+# The long early run goes first, so that the short steps fill the lane that
+# the source sign-off frees.
+ci: validate
+	@$(MAKE) --no-print-directory -j 2 -O bench-sources ci-layout
+
+ci-layout: place early bench-goals equiv check-floorplan
 
 
 # ----------------------------------------------------------------------------

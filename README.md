@@ -99,7 +99,7 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, mutants and goals, the flow through global placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make ci` | The test command: sign-off of lock, design, coverage and mutants beside the flow through global placement, then the bench, placement and goals on the placed layout, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `scripts/run_bench.sh` | Every testbench run in Verilator |
 | `make route` | Synthesis to routed layout, each stage rerun only when its inputs change |
 | `make ir` | The flow's own static drop estimate of the routed layout, under the bumps of the sign-off configuration |
