@@ -66,7 +66,7 @@ gds: route
 $(SYNTH)/spr.v: $(call stamp,synth,$(SYNTH_SOURCES))
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
 	$(call synthesize,$(SYNTH),$(FUNC_SDC)) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; false)
-	@grep -h 'FLOW-040' $(SYNTH)/synth.log | cut -c1-200
+	@$(call synthesis_summary,$(SYNTH))
 
 $(LAYOUT)/2_floorplan.def: $(call stamp,floorplan,$(FLOORPLAN_SOURCES) $(wildcard $(SYNTH)/spr.v))
 	mkdir -p $(LAYOUT)
@@ -77,7 +77,7 @@ $(LAYOUT)/2_floorplan.def: $(call stamp,floorplan,$(FLOORPLAN_SOURCES) $(wildcar
 $(LAYOUT)/3_place.def: $(call stamp,place,$(PLACE_SOURCES) $(wildcard $(LAYOUT)/2_floorplan.def))
 	$(call layout,flow/place.tcl,$(LAYOUT),$(SYNTH)/spr.v,$(FUNC_SDC)) > $(LAYOUT)/3_place.log 2>&1 \
 	    || (grep -E 'Error|ERROR|flow check|Warning: ' $(LAYOUT)/3_place.log | head -40; false)
-	@grep -E '^place:|scan stitch|flow check|GRT-9010' $(LAYOUT)/3_place.log
+	@grep -E '^place:|scan stitch|flow check|$(overflow_message)' $(LAYOUT)/3_place.log
 	@cat $(LAYOUT)/3_place_report.txt | grep -E '^(setup|cells|density)'
 
 $(LAYOUT)/4_cts.def: $(call stamp,cts,$(CTS_SOURCES) $(wildcard $(LAYOUT)/3_place.def))
@@ -225,7 +225,7 @@ equiv: place
 
 # Constraints and taps of the placed layout in every mode and corner
 early: place
-	signoff run $(CONFIG) --early $(LAYOUT)/3_place.def
+	signoff run $(CONFIG) -j $(THREADS) --early $(LAYOUT)/3_place.def
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/3_place.def --floorplan $(LAYOUT)/2_floorplan.def \
@@ -245,7 +245,19 @@ layout-figures: route
 	done
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff-bench
+	@$(MAKE) --no-print-directory bench-sources bench-goals
+
+.PHONY: bench-sources bench-goals
+
+# Coverage and mutants need the sources alone, so they run beside the flow.
+bench-sources:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,coverage,mutants --out build/signoff-bench
+
+# The goals take the throughput from the bench runs and the die area from
+# the placement check, here on the placed layout in place of the routed one.
+bench-goals: place
+	signoff run $(CONFIG) -j $(THREADS) --only bench,placement,goals -D layout=$(LAYOUT)/3_place.def \
+	    --out build/signoff-goals
 
 validate:
 	signoff validate $(CONFIG)
@@ -260,14 +272,22 @@ picture-routed: route
 	SPR_DEF=$(LAYOUT)/6_final.def SPR_IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture_routed.log 2>&1
 
-ci: validate bench place equiv early check-floorplan
+.PHONY: ci-layout
+
+# Two lanes of THREADS each, with the output of every target kept together.
+# The long early run goes first, so that the short steps fill the lane that
+# the source sign-off frees.
+ci: validate
+	@$(MAKE) --no-print-directory -j 2 -O bench-sources ci-layout
+
+ci-layout: place early bench-goals equiv check-floorplan
 
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-include tools/poppy.mk
+include tools/simulator.mk
 include tools/scan.mk
 
 .PHONY: own-checks vt-mix clock-report signoff-closed

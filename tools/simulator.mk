@@ -1,5 +1,5 @@
 # ============================================================================
-# poppy.mk  testbench runs in the four-state simulator
+# simulator.mk  testbench runs in the four-state simulator
 # ============================================================================
 
 POPPY            ?= poppy
@@ -9,8 +9,8 @@ POPPY_OPTIONS     = --timescale 1ns/1ps --threads 2 --build-threads 2 --cache $(
 
 # Every run of scripts/run_bench.sh, the engine bench and the SRAM wrapper
 # bench, judged by the last line
-.PHONY: bench-poppy
-bench-poppy:
+.PHONY: bench-four-state
+bench-four-state:
 	@mkdir -p $(POPPY_BENCH_DIR)
 	@{ scripts/run_bench.sh --runs; echo engine; echo sram_wrapper; } | { \
 	  failed=0; \
