@@ -64,3 +64,38 @@ and hold are the flow's own at routing, and its static drop is the
 sign-off command's (``power_grid.rst``). Run 13 is the whole
 sign-off run on the layout of run 12; it passed every check, and its
 figures are recorded in ``signoff.csv``.
+
+2 CI runs
+=========
+
+The timed runs of ``.ci/run`` are listed below. Each ran on a clean clone
+of the tree, with an empty home folder, and passed.
+
+=============== ============================================ ========================== ===========
+Tree            Steps                                        Order                      Time
+=============== ============================================ ========================== ===========
+Run 5           Bench sign-off, flow to global placement,    One after another          9 min 42 s
+                proof, early sign-off, floorplan check
+Commit 4fb9021  Sign-off of lock, design, coverage and       Two lanes of four threads  18 min 0 s
+                mutants beside the flow to global
+                placement, then the early sign-off, bench,
+                placement and goals on the placed layout,
+                proof, floorplan check
+=============== ============================================ ========================== ===========
+
+The run of 4fb9021 adds coverage and the die-area goal. Its lanes are set
+by what each part took alone at four threads: 19 minutes 14 seconds for
+the sign-off of the sources with the bench, 3 minutes 54 seconds for the
+flow to placement, 1 minute 44 seconds for the proof and 12 minutes for
+the early sign-off. In the CI run the mutants took 17.9 minutes and the
+early sign-off 9.8. The goals run passed with the placed layout's die
+area (its summary line, then the items of its report)::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  ctu_cycles_x_engines 18060 (at most 20000)
+  die_area_um2 64836 (at most 64836)
+
+Other jobs shared the machine during these runs, so the times can vary by
+a few minutes. The placed layout of that run holds 143,055 cells, with
+setup at -37.0 ps WNS and -266.7 ps TNS on ``clk`` by the placement
+estimate.
