@@ -18,7 +18,7 @@ synthesis_summary = grep -h 'FLOW-040' $(1)/synth.log | cut -c1-200
 # ----------------------------------------------------------------------------
 
 # $(call layout,SCRIPT,BUILD_DIR,NETLIST,SDC)
-layout = SPR_BUILD=$(2) SPR_NETLIST=$(3) SPR_SDC=$(4) SPR_THREADS=$(THREADS) \
+layout = SPR_BUILD=$(2) SPR_NETLIST=$(3) SPR_SDC=$(4) SPR_THREADS=$(THREADS) SPR_LAYOUT_HOOKS=tools/layout_hooks.tcl \
          laypnr -threads $(THREADS) -exit $(1)
 
 # Message of global routing on edges over their adjusted capacity
