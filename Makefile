@@ -35,10 +35,10 @@ stamp = $(shell mkdir -p $(STAMPS) && sha256sum $(2) > $(STAMPS)/$(1).new 2>/dev
           else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); fi; echo $(STAMPS)/$(1))
 
 SYNTH_SOURCES     := $(RTL) $(FUNC_SDC) tools/synth.tcl
-FLOORPLAN_SOURCES := flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
-PLACE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FUNC_SDC)
-CTS_SOURCES       := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/cts.tcl $(FUNC_SDC)
-ROUTE_SOURCES     := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/route.tcl $(FUNC_SDC)
+FLOORPLAN_SOURCES := flow/setup.tcl tools/layout_hooks.tcl flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
+PLACE_SOURCES     := flow/setup.tcl tools/layout_hooks.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FUNC_SDC)
+CTS_SOURCES       := flow/setup.tcl tools/layout_hooks.tcl flow/checks.tcl flow/reports.tcl flow/cts.tcl $(FUNC_SDC)
+ROUTE_SOURCES     := flow/setup.tcl tools/layout_hooks.tcl flow/checks.tcl flow/reports.tcl flow/route.tcl $(FUNC_SDC)
 GDS_SOURCES       := flow/gds.py
 
 # ----------------------------------------------------------------------------

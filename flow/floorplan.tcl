@@ -72,7 +72,7 @@ set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
 set core_margin 1.08
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_tracks_to_rows
 
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]

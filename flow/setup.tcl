@@ -9,6 +9,9 @@ set sdc_file     $::env(SPR_SDC)
 
 set_thread_count $::env(SPR_THREADS)
 
+# Commands that only some routers have are called by role from this file.
+source $::env(SPR_LAYOUT_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Technology and cells
 # ----------------------------------------------------------------------------
@@ -76,5 +79,5 @@ proc load_parasitics {} {
     # The platform leaves the supply layers without resistance.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.3e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.3e-1
-    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+    estimate_from_rules $::platform_dir/rcx_patterns.rules
 }
