@@ -226,3 +226,29 @@ The findings and their coverage are listed below.
      - Resets run: first access after each reset at the stated edges.
      - passes
 
+   * - R22
+     - The pass-through stage regions span the north halves of both
+       strips, 45.8 x 103.7 um each, and the placer keeps all other cells
+       out of them: 2% of each box is used while the rest of the core is
+       packed around them, and the crossing's repair buffers are drawn
+       into the west box.
+     - Moderate
+     - Each stage is held only during global placement, in a region of
+       3.4 um beside its pin group, sized for its registers at 40% of the
+       rows; the regions are removed before repair.
+     - ``make layout-figures`` on runs 13, 14a and 14 (cells by window,
+       crossing in the north band, M6 across the bank row); whole sign-off
+       run 15.
+     - open
+   * - R23
+     - Hold at FF is met by 5.2 ps in the block alone, and chip timing
+       that reads the block flat can lose 4 to 6 ps inside it; the flow's
+       own hold estimate at FF was up to 5 ps better than the sign-off
+       timing of the same layout.
+     - Moderate
+     - The flow repairs hold to 18 ps, which keeps every path within
+       ``clk`` at +14.6 ps or more at FF. The paths under 10 ps start at a
+       port, which chip timing times again from the views, or cross
+       between the clocks with the 20 ps port-skew allowance.
+     - Sign-off timing of run 14 at FF; whole sign-off run 15.
+     - open

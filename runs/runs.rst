@@ -35,6 +35,8 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 11  Gate-level runs of run 10  151,790                                                                    ``signoff_first.rst``
 12  Routed, second grid        153,193     +6.3       0            +3.8   none         0     35,415       ``power_grid.rst``
 13  Whole sign-off, PASS       153,186     +11.3      0            +5.2   none         0     35,415       ``signoff.rst``
+14a Routed, hold margin 10     152,437     +4.8       0            +4.9   none         0     35,174       ``pass_through_regions.rst``
+14  Routed, hold margin 18     158,530     +0.1       0            +11.3  none         0     35,632       ``pass_through_regions.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -64,6 +66,14 @@ and hold are the flow's own at routing, and its static drop is the
 sign-off command's (``power_grid.rst``). Run 13 is the whole
 sign-off run on the layout of run 12; it passed every check, and its
 figures are recorded in ``signoff.csv``.
+
+Runs 14a and 14 place the pass-through stages in regions at their pin
+groups that are removed before repair, in place of the fences of the
+earlier runs; their WNS and hold are the flow's own at routing. Run 14a
+repairs hold to 10 ps, as before, and was made only to separate the two
+changes; run 14 is the committed flow with 18 ps. The sign-off timing of
+run 14 (slack, electrical and clocks alone) read +9.6 ps setup at SS and
++6.2 ps hold at FF.
 
 2 CI runs
 =========
