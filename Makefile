@@ -233,3 +233,43 @@ versions:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# ----------------------------------------------------------------------------
+# Leakage recovery ECO
+# ----------------------------------------------------------------------------
+
+# The ECO swaps threshold flavours on a copy of the closed layout in
+# ECO_CLOSED, which is built first when it is this checkout's own. It needs
+# no RTL or test change, so eco/ holds no patch.
+ECO         := build/eco
+ECO_CLOSED  ?= $(LAYOUT)
+ECO_SOURCES := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/eco_leakage.tcl flow/leakage.tcl \
+               flow/gds.py constraints/func.sdc constraints/shift.sdc
+
+.PHONY: eco
+
+eco: $(if $(filter $(LAYOUT),$(ECO_CLOSED)),gds)
+	@$(MAKE) --no-print-directory $(ECO)/6_final.gds
+
+# Leakage is reported at TT, sign-off's power corner, and at SS, before and
+# after the swaps.
+$(ECO)/6_final.gds: $(call stamp,eco,$(ECO_SOURCES) $(wildcard $(ECO_CLOSED)/6_final.def))
+	rm -rf $(ECO) && mkdir -p $(ECO)
+	SPR_CLOSED=$(ECO_CLOSED) $(call layout,flow/eco_leakage.tcl,$(ECO),$(ECO_CLOSED)/6_final.v,$(FUNC_SDC)) \
+	    > $(ECO)/eco.log 2>&1 || (grep -E 'Error|ERROR|flow check|floor' $(ECO)/eco.log; false)
+	@grep '^eco:' $(ECO)/eco.log
+	for process in TT SS; do \
+	    for layout in closed eco; do \
+	        if [ $$layout = closed ]; then design=$(ECO_CLOSED)/6_final.odb; else design=$(ECO)/6_final.odb; fi; \
+	        SPR_DESIGN=$$design SPR_PROCESS=$$process SPR_LABEL=$$layout \
+	        $(call layout,flow/leakage.tcl,$(ECO),,$(FUNC_SDC)) > $(ECO)/leakage_$${process}_$$layout.log 2>&1 \
+	            || { tail -5 $(ECO)/leakage_$${process}_$$layout.log; exit 1; }; \
+	    done; \
+	done
+	{ printf '\n%-6s %-7s %10s %10s %10s %14s %14s %14s\n' corner layout 'cells mW' 'SRAMs mW' 'total mW' RVT LVT SLVT; \
+	  cat $(ECO)/leakage_TT_closed.log $(ECO)/leakage_TT_eco.log $(ECO)/leakage_SS_closed.log $(ECO)/leakage_SS_eco.log \
+	      | sed -n 's/^leakage //p'; } >> $(ECO)/6_final_report.txt
+	$(PYTHON_EXE) flow/gds.py $(ECO)/6_final.def $@ > $(ECO)/6_final_gds.log 2>&1 \
+	    || (tail -5 $(ECO)/6_final_gds.log; false)
+	@grep '^gds:' $(ECO)/6_final_gds.log
+	@cat $(ECO)/6_final_report.txt
