@@ -13,6 +13,7 @@ FLOW      := build/flow
 SYNTH     := $(FLOW)/synth
 LAYOUT    := $(FLOW)/layout
 STAMPS    := $(FLOW)/stamps
+ECO       := build/eco
 
 export SPR_RTL := $(RTL)
 
@@ -111,7 +112,6 @@ ir: gds
 # ----------------------------------------------------------------------------
 
 HANDOFF      := build/handoff
-ECO          ?= build/eco
 VIEW_CORNERS := slow typ fast
 HANDOFF_JOBS ?= 2
 
@@ -125,7 +125,7 @@ handoff-closed: gds
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views \
 	    DATABASE=$(LAYOUT) VIEWS=$(HANDOFF)/closed VT_RECOVERY=0
 
-handoff-eco: $(ECO)/6_final.gds
+handoff-eco: eco
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views \
 	    DATABASE=$(ECO) VIEWS=$(HANDOFF)/eco VT_RECOVERY=1
 
@@ -290,7 +290,7 @@ ci-layout: place early bench-goals equiv check-floorplan
 include tools/simulator.mk
 include tools/scan.mk
 
-.PHONY: own-checks vt-mix clock-report signoff-closed
+.PHONY: own-checks vt-mix clock-report signoff-closed signoff-eco
 
 SCRIPTS      := build/scripts
 newest        = $(shell ls -t $(1) 2>/dev/null | head -n 1)
@@ -330,7 +330,7 @@ own-checks: scan-shift reset-known vt-mix clock-report check-floorplan
 # run needs up to 38 GB at six cores.
 SIGNOFF_FLAGS ?= -j 6 --record
 
-# $(call signoff_run,NAME,CONFIG,DATABASE,VT_RECOVERY)
+# $(call signoff_run,NAME,CONFIG,DATABASE,VT_RECOVERY,MORE_SETTINGS)
 define signoff_run
 	@mkdir -p build/signoff
 	@{ signoff run $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1); echo $$? > build/signoff/$(1).status; } 2>&1 \
@@ -339,7 +339,7 @@ define signoff_run
 	  [ "$$(cat build/signoff/$(1).status)" = 0 ] || failed=1; \
 	  own=passed; \
 	  rm -f build/signoff/$(1).own.failed; \
-	  { $(MAKE) --no-print-directory -k own-checks VT_DESIGN=$(3) CLOCK_DESIGN=$(3) VT_RECOVERY=$(4) \
+	  { $(MAKE) --no-print-directory -k own-checks VT_DESIGN=$(3) CLOCK_DESIGN=$(3) VT_RECOVERY=$(4) $(5) \
 	      || touch build/signoff/$(1).own.failed; } 2>&1 | tee build/signoff/$(1).own.log; \
 	  [ -e build/signoff/$(1).own.failed ] && own=failed; \
 	  [ $$own = passed ] || failed=1; \
@@ -350,10 +350,18 @@ define signoff_run
 	  [ $$failed = 0 ]
 endef
 
-signoff: signoff-closed
+# Both databases are built before either run, and the two runs follow each
+# other, since each needs most of the machine.
+signoff: gds eco
+	@$(MAKE) --no-print-directory -k signoff-closed signoff-eco
 
 signoff-closed: gds
 	$(call signoff_run,spr,$(CONFIG),$(ROUTED),0)
+
+# The ECO database keeps the closed one's placement and scan chains, so the
+# scan shift runs its netlist through the closed chains.
+signoff-eco: eco
+	$(call signoff_run,spr_eco,signoff/spr_eco.toml,$(ECO)/6_final.odb,1,SCAN_NETLIST=$(ECO)/6_final.v SCAN_DIR=build/scripts/scan_eco)
 
 versions:
 	@$(tool_versions)
@@ -368,9 +376,8 @@ clean-flow:
 # The ECO swaps threshold flavours on a copy of the closed layout in
 # ECO_CLOSED, which is built first when it is this checkout's own. It needs
 # no RTL or test change, so eco/ holds no patch.
-ECO         := build/eco
 ECO_CLOSED  ?= $(LAYOUT)
-ECO_SOURCES := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/eco_leakage.tcl flow/leakage.tcl \
+ECO_SOURCES := flow/setup.tcl tools/layout_hooks.tcl flow/checks.tcl flow/reports.tcl flow/eco_leakage.tcl flow/leakage.tcl \
                flow/gds.py constraints/func.sdc constraints/shift.sdc
 
 .PHONY: eco
