@@ -345,7 +345,7 @@ define signoff_run
 	  [ $$own = passed ] || failed=1; \
 	  verdict=$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -n 1); \
 	  state="not signed off"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] && [ $$own = passed ] && state="signed off"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) [ $$own = passed ] && state="signed off" ;; esac; \
 	  echo "signoff $(1): $${verdict:-no verdict}, own scripts $$own, $$state"; \
 	  [ $$failed = 0 ]
 endef

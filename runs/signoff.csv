@@ -1,17 +1,17 @@
 name,figure,value
 spr,bench_ctu_cycles,4515
 spr,bench_engines,4
-spr,cell_area_um2,26286
+spr,cell_area_um2,26503.2
 spr,core_area_um2,63710.3
 spr,ctu_cycles_x_engines,18060
 spr,die_area_um2,64835.7
 spr,excepted_endpoints,16
 spr,exceptions,10
-spr,hold_slack_ns,0.005185
+spr,hold_slack_ns,0.006175
 spr,max_delays_ns,12.667
 spr,period_ns,0.889
-spr,power_mw,142.152
-spr,setup_slack_ns,0.011283
+spr,power_mw,139.835
+spr,setup_slack_ns,0.009641
 spr,synth_cells,134334
 spr,timed_endpoints,154254
-spr,wire_length_um,1.1839e+06
+spr,wire_length_um,1.20006e+06
