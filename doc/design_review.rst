@@ -239,7 +239,7 @@ The findings and their coverage are listed below.
      - ``make layout-figures`` on runs 13, 14a and 14 (cells by window,
        crossing in the north band, M6 across the bank row); whole sign-off
        run 15.
-     - open
+     - passes
    * - R23
      - Hold at FF is met by 5.2 ps in the block alone, and chip timing
        that reads the block flat can lose 4 to 6 ps inside it; the flow's
@@ -251,4 +251,4 @@ The findings and their coverage are listed below.
        port, which chip timing times again from the views, or cross
        between the clocks with the 20 ps port-skew allowance.
      - Sign-off timing of run 14 at FF; whole sign-off run 15.
-     - open
+     - passes

@@ -37,6 +37,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 13  Whole sign-off, PASS       153,186     +11.3      0            +5.2   none         0     35,415       ``signoff.rst``
 14a Routed, hold margin 10     152,437     +4.8       0            +4.9   none         0     35,174       ``pass_through_regions.rst``
 14  Routed, hold margin 18     158,530     +0.1       0            +11.3  none         0     35,632       ``pass_through_regions.rst``
+15  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_closed.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -74,6 +75,11 @@ repairs hold to 10 ps, as before, and was made only to separate the two
 changes; run 14 is the committed flow with 18 ps. The sign-off timing of
 run 14 (slack, electrical and clocks alone) read +9.6 ps setup at SS and
 +6.2 ps hold at FF.
+
+Run 15 is ``make signoff`` from a clean clone of commit 7b72daa, whose
+flow rebuilt the layout of run 14 exactly. The whole run passed every
+check, and so did the own scripts; its figures are recorded in
+``signoff.csv``.
 
 2 CI runs
 =========

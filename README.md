@@ -14,65 +14,77 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 
 ## Status
 
-The block is **signed off**: the whole run of the sign-off command on the
-routed layout ends in `SIGNOFF PASS` (run 13, record `runs/signoff.rst`,
+The closed database is **signed off**: `make signoff` from a clean clone
+of commit 7b72daa rebuilt it and the whole run of the sign-off command on
+it ended in `SIGNOFF PASS` (run 15, record `runs/signoff_closed.rst`,
 figures in `runs/signoff.csv`), in both modes at the SS, TT and FF
-corners, and the project's own scripts pass on the same layout.
-`signoff/pending` is empty. The caveats of that pass, and what is left to
-do, are listed under "Open" below.
+corners, and the project's own scripts passed on the same layout.
+`signoff/pending` is empty. The layout pictures come from that layout.
+
+The leakage-recovery ECO on the closed database (`make eco`,
+`signoff/spr_eco.toml`) is written and was tried; its whole sign-off run
+has not been made yet, so the ECO database, which is the product, is not
+signed off. See "Open" below.
 
 RTL freeze: the RTL is frozen at commit 7e8f1b8. At freeze the block
 synthesizes to 134,341 cells (35,954 registers) and 21,467 um2 of
 standard cells, 24,273 um2 after the scan swap, beside 9,129 um2 of
 macros; 53% starting utilization then gives a core of 319.3 x 199.5 um at
-1.6:1. Later RTL changes need a reason from a report, a review or a
-failing test.
+1.6:1, which the locked die-area goal now holds. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` keeps
-the table of runs and a record of each. Run 13 is the whole sign-off run
-(`runs/signoff.rst`, figures in `runs/signoff.csv`) on the layout that the
-flow of commit 2815f73 builds from the RTL of 7e8f1b8; the flow has not
-changed since. The own scripts ran on the same layout. The slack figures
-rest on the typical-only SRAM timing views and are estimates.
+the table of runs and a record of each. Run 15 is the whole sign-off run
+on the closed layout that the flow of commit 7b72daa builds from the RTL
+of 7e8f1b8; the own scripts ran on the same layout. The slack figures rest
+on the typical-only SRAM timing views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +11.3 ps | run 13, sign-off slack |
-| AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | run 13, sign-off slack |
-| Hold, func and shift, at SS, TT and FF | >= 0 | +5.2 ps (FF) | run 13, sign-off slack |
-| Scan shift at 100 MHz | 10 ns | +4.62 ns setup, +5.2 ps hold | run 13, sign-off slack |
-| Static IR drop | <= 2% per rail | VDD 1.52%, VSS 1.45% at 142 mW | run 13, sign-off ir |
-| Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | run 13, bench `workload` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +9.6 ps | run 15, sign-off slack |
+| AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | run 15, sign-off slack |
+| Hold, func and shift, at SS, TT and FF | >= 0 | +6.2 ps (FF); within `clk` +14.6 ps | run 15, sign-off slack |
+| Scan shift at 100 MHz | 10 ns | +4.67 ns setup, +9.3 ps hold | run 15, sign-off slack |
+| Static IR drop | <= 2% per rail | VDD 1.51%, VSS 1.45% at 140 mW | run 15, sign-off ir |
+| Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | run 15, bench `workload` |
 | Engines | 3 or 4 | 4 (3 measured 6,714 against 6,667) | `runs/engines.rst` |
-| SLVT share | <= 35% of cells | 10.7% (RVT 74.7%, LVT 14.6%) | run 13 layout, `make vt-mix` |
-| Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um, 52.8% | run 13 layout, `make check-floorplan` |
-| Pins by edge, macros upright | as planned | no fault | run 13 layout, `make check-floorplan` |
-| Routing layers | signal M1 to M7, supply M8 and M9 | met | run 13, sign-off routing |
-| Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | run 13 layout, `make scan-shift` |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean | 13.9 ps worst | run 13 layout, `make clock-report` |
-| Cells | about 50,000 planned | 134,334 synthesized, 153,186 placed | run 13, sign-off size and placement |
+| SLVT share | <= 35% of cells | 5.7% (RVT 75.6%, LVT 18.7%) | run 15 layout, `make vt-mix` |
+| Die area | <= 64,836 um2 | 64,836 um2 (321.462 x 201.690 um) | run 15, sign-off goals |
+| Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um core, 52.8% | run 15 layout, `make check-floorplan` |
+| Pins by edge, macros upright | as planned | no fault | run 15 layout, `make check-floorplan` |
+| Routing layers | signal M1 to M7, supply M8 and M9 | met | run 15, sign-off routing |
+| Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | run 15 layout, `make scan-shift` |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean | 14.7 ps worst | run 15, sign-off clocks |
+| `axi_clk` against `clk` | within the 20 ps port skew | 0.8, 3.7, 5.6 ps at SS, TT, FF | run 15 layout, `make clock-report` |
+| Cells | about 50,000 planned | 134,334 synthesized, 158,530 placed | run 15, sign-off size and placement |
 
 ## Open
 
+- The ECO database has had only a trial (`runs/eco_leakage_trial.rst`),
+  on the earlier closed layout of run 12; its whole sign-off run, its
+  hand-off views and the `--release` runs of both configurations are
+  still to be made.
 - The sign-off figures rest on the typical-only SRAM timing views and on
   the SRAMs' power from Liberty and the full-access figures, so slack,
   power and drop are estimates where the SRAMs take part. DRC is judged on
   139 of the die's 693 windows of 10 um.
+- Hold at FF is +6.2 ps on the path from the chain 15 lockup latch
+  (`axi_clk`) into `clk`, and under 10 ps on five more paths that start at
+  a port or in `axi_clk`. Paths within `clk` keep +14.6 ps or more
+  (`doc/floorplan.rst`, section 6.1).
 - The block has 2.7 times the planned 50,000 cells. Each engine
   synthesizes to about 24,000 to 31,000 cells against the estimate of
   10,000; the 16-row window of filter intermediates alone is 3,840
-  flip-flops and about 12,000 cells an engine.
-- The RTL proof of the sign-off command compares 376 of its 109,481
+  flip-flops and about 12,000 cells an engine. Hold repair adds about
+  14,000 buffers.
+- The RTL proof of the sign-off command compares 377 of its 109,481
   points, all in the engines' decision registers, over 20,000 random
   cycles rather than by proof; the placed netlist is also proved equal to
   the RTL by the equivalence tool (`make equiv`).
 - Seven mutants of the default draw survive; `runs/mutants.rst` shows for
   each why no port can change, and the check passes with them.
-- Hold at the fast corner is met by 5.2 ps only.
-- Leakage recovery to the product Vt mix is not yet done. RVT is 75% of
-  the cells.
 
 ## Layout of the repository
 
@@ -103,6 +115,8 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 | `scripts/run_bench.sh` | Every testbench run in Verilator |
 | `make route` | Synthesis to routed layout, each stage rerun only when its inputs change |
 | `make ir` | The flow's own static drop estimate of the routed layout, under the bumps of the sign-off configuration |
-| `make signoff` | The routed layout to GDS, the whole sign-off run and the project's own checks |
+| `make eco` | The leakage-recovery ECO on the closed database, in `build/eco` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and Vt mix of both databases, checked against the routed block |
+| `make signoff` | Both databases to GDS, the whole sign-off run on each and the project's own checks |
 
 CI runs `.ci/run`, which calls `make ci`.
