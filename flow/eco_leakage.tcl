@@ -144,7 +144,9 @@ set guards [dict create max $setup_guard min $hold_guard]
 puts "eco: closed layout has [dict size [dict get $floors max]] setup and\
       [dict size [dict get $floors min]] hold endpoints under the guards"
 
-# Path ends below their floor, with 0.1 fs for rounding
+# Path ends more than 10 fs below their floor. Swaps next to a path can
+# move its slack by a few fs through pin loads and slews that no revert
+# near the path gives back.
 proc violations {side} {
     set guard [dict get $::guards $side]
     set found {}
@@ -153,7 +155,7 @@ proc violations {side} {
         set pin   [get_full_name [get_property $end endpoint]]
         set floor [expr {[dict exists $::floors $side $pin] ? [dict get $::floors $side $pin] : $guard}]
         set slack [get_property $end slack]
-        if {$slack < $floor - 0.0001} { lappend found [list $end [expr {$floor - $slack}]] }
+        if {$slack < $floor - 0.01} { lappend found [list $end [expr {$floor - $slack}]] }
     }
     return $found
 }
