@@ -47,10 +47,11 @@ read_spef $closed_dir/6_final.spef
 # lies under 24 ps, so the guard costs no recovery elsewhere.
 set setup_guard 20.0
 
-# Hold guard 10 ps at both corners, the block's hold margin. Slower masters
-# only delay data, but smaller pin loads speed up drivers and clock nets,
-# so hold is judged at every round as well.
-set hold_guard 10.0
+# Hold guard 18 ps at both corners, the margin that the flow repairs hold
+# to, and an endpoint under it keeps at least its closed slack. Slower
+# masters only delay data, but smaller pin loads speed up drivers and clock
+# nets, so hold is judged at every round as well.
+set hold_guard 18.0
 
 # Rounds of each step, by slack above the guard in ps
 set margins {100 50 25 12 6 3 0}
