@@ -136,7 +136,7 @@ LEF                 Macro ``spr`` of class ``BLOCK`` and the die's size. Exactly
 =================== =============================================================
 
 The area in the Liberty views is the sum of the cells' Liberty areas,
-SRAMs included (35,229.6 um2). The footprint, 321.462 by 201.690 um
+SRAMs included (35,446.8 um2 on the databases of runs 15 and 16). The footprint, 321.462 by 201.690 um
 (64,836.7 um2), is in the LEF.
 
 ``make handoff-fault`` shows the check failing. It copies the closed set
@@ -144,8 +144,9 @@ with the pin ``md_valid`` removed from the typical Liberty view, the pin
 ``scan_out[3]`` removed from the LEF and the ``-max`` input delay of
 ``md_ready`` removed from ``func.sdc`` (``scripts/drop_view_pin.py`` and a
 ``grep``), runs the check on the copy, and passes only if the check fails
-on all three. Its output on the closed set, with the pin names of the
-constraint lines shortened::
+on all three. Its output on the closed set of the earlier layout of run
+12, with the pin names of the constraint lines shortened, is given below.
+On the closed set of run 15 it failed in the same six places::
 
   FAIL func.sdc read back lacks: set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {...}] [get_ports {md_ready}]
   FAIL func.sdc read back lacks: set_input_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {...}] [get_ports {md_ready}]
@@ -181,20 +182,23 @@ Closed        85, 100 s    2.1 GB
 ECO stand-in  79, 69 s     2.2 GB
 ============= ============ ================================
 
-The excerpts of both sets (Vt mix, the check, and the headers of the LEF,
-Liberty, SPEF and SDC files) are in ``handoff_excerpt.rst``, written by
-``make handoff-excerpt`` from ``build/handoff``. They must be written
-again once the final closed database and the ECO's own database exist.
-The Vt mix of the closed database, from that file, is given below.
+Both sets were then built again in the clone of run 15, from its closed
+database and from the ECO database of run 16, by one ``make handoff`` with
+``THREADS=4`` in 1 minute 57 seconds. Both checks passed, and ``make
+handoff-fault`` failed on its three faults as before. The excerpts of
+both sets (Vt mix, the check, and the headers of the LEF, Liberty, SPEF
+and SDC files) are in ``handoff_excerpt.rst``, written by ``make
+handoff-excerpt`` from those views. The Vt mix of the two databases is
+given below.
 
-======== ========= =======
-Flavour  Cells     Share
-======== ========= =======
-RVT      114,403   74.7%
-LVT      22,332    14.6%
-SLVT     16,451    10.7%
-All      153,186
-======== ========= =======
+======== ================== ==================
+Flavour  Closed (run 15)    ECO (run 16)
+======== ================== ==================
+RVT      119,792 (75.6%)    130,236 (82.2%)
+LVT      29,680 (18.7%)     23,362 (14.7%)
+SLVT     9,058 (5.7%)       4,932 (3.1%)
+All      158,530            158,530
+======== ================== ==================
 
 6 Not checked
 =============
@@ -206,4 +210,4 @@ The following was not run:
 - The GDS and the netlist, which are copies of the database's files and
   are not compared with the LEF or the views.
 - The sign-off command on the hand-off files.
-- The ECO's own database, which did not exist (section 5).
+- The sign-off command's whole run on the ECO database.

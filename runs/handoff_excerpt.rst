@@ -9,8 +9,6 @@
 Excerpts of the hand-off views
 =================================
 
-The two sets come from databases with the same netlist, byte for byte.
-
 1 Closed database
 =================
 
@@ -24,10 +22,10 @@ Views in ``build/handoff/closed``.
   database build/flow/layout
   vt mix of 6_final.odb
     flavour    cells    share
-    RVT      114403    74.7%
-    LVT       22332    14.6%
-    SLVT      16451    10.7%
-    all      153186
+    RVT      119792    75.6%
+    LVT       29680    18.7%
+    SLVT       9058     5.7%
+    all      158530
   vt mix: passed
 
 1.2 View check
@@ -36,9 +34,9 @@ Views in ``build/handoff/closed``.
 ::
 
   check: func.sdc           2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3372 lines read back
-  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 35229.605 um2, 0.63 V 100.0 C
-  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 35229.605 um2, 0.70 V 25.0 C
-  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 35229.605 um2, 0.77 V 0.0 C
+  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.63 V 100.0 C
+  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.70 V 25.0 C
+  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.77 V 0.0 C
   check: spr.lef            1115 pins, 321.462 x 201.690 um
   check views: passed in func mode
   check: shift.sdc          2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3355 lines read back
@@ -66,7 +64,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 100.0;
     nom_voltage : 0.63;
     cell ("spr") {
-      area : 35229.607;
+      area : 35446.820;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -78,7 +76,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 25.0;
     nom_voltage : 0.70;
     cell ("spr") {
-      area : 35229.607;
+      area : 35446.820;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -90,7 +88,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 0.0;
     nom_voltage : 0.77;
     cell ("spr") {
-      area : 35229.607;
+      area : 35446.820;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -148,8 +146,8 @@ The three corners' files begin alike.
   set_clock_uncertainty -setup 27.0000 axi_clk
   set_clock_uncertainty -hold 8.0000 axi_clk
   set_propagated_clock [get_clocks {axi_clk}]
-  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine.u_row_pair_buffer.word_q[0][1][108]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
-  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine.u_row_pair_buffer.word_q[0][1][108]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_decision.best_cost_q[8]$_SDFFE_PP0P_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_decision.best_cost_q[8]$_SDFFE_PP0P_/CLK}] [get_ports {is_data[0]}]
 
 2 ECO database
 ==============
@@ -164,10 +162,10 @@ Views in ``build/handoff/eco``.
   database build/eco
   vt mix of 6_final.odb
     flavour    cells    share
-    RVT      114403    74.7%
-    LVT       22332    14.6%
-    SLVT      16451    10.7%
-    all      153186
+    RVT      130236    82.2%
+    LVT       23362    14.7%
+    SLVT       4932     3.1%
+    all      158530
   vt mix: passed with the RVT floor
 
 2.2 View check
@@ -176,9 +174,9 @@ Views in ``build/handoff/eco``.
 ::
 
   check: func.sdc           2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3372 lines read back
-  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 35229.605 um2, 0.63 V 100.0 C
-  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 35229.605 um2, 0.70 V 25.0 C
-  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 35229.605 um2, 0.77 V 0.0 C
+  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.63 V 100.0 C
+  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.70 V 25.0 C
+  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.77 V 0.0 C
   check: spr.lef            1115 pins, 321.462 x 201.690 um
   check views: passed in func mode
   check: shift.sdc          2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3355 lines read back
@@ -206,7 +204,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 100.0;
     nom_voltage : 0.63;
     cell ("spr") {
-      area : 35229.607;
+      area : 35446.820;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -218,7 +216,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 25.0;
     nom_voltage : 0.70;
     cell ("spr") {
-      area : 35229.607;
+      area : 35446.820;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -230,7 +228,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 0.0;
     nom_voltage : 0.77;
     cell ("spr") {
-      area : 35229.607;
+      area : 35446.820;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -288,5 +286,5 @@ The three corners' files begin alike.
   set_clock_uncertainty -setup 27.0000 axi_clk
   set_clock_uncertainty -hold 8.0000 axi_clk
   set_propagated_clock [get_clocks {axi_clk}]
-  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine.u_row_pair_buffer.word_q[0][1][108]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
-  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine.u_row_pair_buffer.word_q[0][1][108]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[1].u_engine.u_hfilter.sum_q[5][12]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[1].u_engine.u_hfilter.sum_q[5][12]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]

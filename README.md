@@ -21,10 +21,15 @@ figures in `runs/signoff.csv`), in both modes at the SS, TT and FF
 corners, and the project's own scripts passed on the same layout.
 `signoff/pending` is empty. The layout pictures come from that layout.
 
-The leakage-recovery ECO on the closed database (`make eco`,
-`signoff/spr_eco.toml`) is written and was tried; its whole sign-off run
-has not been made yet, so the ECO database, which is the product, is not
-signed off. See "Open" below.
+The leakage-recovery ECO (`make eco`, run 16, record
+`runs/eco_leakage.rst`) swaps 13,462 cells of the closed database to a
+higher threshold flavour in place, with no moved cell and no changed wire,
+and takes leakage at TT from 1.106 to 1.068 mW. Its database is the
+product. The own scripts pass on it, and a partial run of the sign-off
+command on `signoff/spr_eco.toml` is recorded there, but its whole
+sign-off run has not been made yet, so **the ECO database is not signed
+off**. `make handoff` builds and checks the views of both databases
+(`runs/handoff.rst`).
 
 RTL freeze: the RTL is frozen at commit 7e8f1b8. At freeze the block
 synthesizes to 134,341 cells (35,954 registers) and 21,467 um2 of
@@ -50,7 +55,9 @@ on the typical-only SRAM timing views and are estimates.
 | Static IR drop | <= 2% per rail | VDD 1.51%, VSS 1.45% at 140 mW | run 15, sign-off ir |
 | Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | run 15, bench `workload` |
 | Engines | 3 or 4 | 4 (3 measured 6,714 against 6,667) | `runs/engines.rst` |
-| SLVT share | <= 35% of cells | 5.7% (RVT 75.6%, LVT 18.7%) | run 15 layout, `make vt-mix` |
+| SLVT share | <= 35% of cells | 5.7% closed (RVT 75.6%), 3.1% ECO | runs 15 and 16, `make vt-mix` |
+| RVT share after recovery | >= 30% of cells, every mode met | 82.2% (LVT 14.7%) | run 16, `make vt-mix` and ECO timing |
+| Leakage at TT, ECO goal | <= 1.07 mW | 1.068 mW (closed 1.106 mW) | run 16, ECO report |
 | Die area | <= 64,836 um2 | 64,836 um2 (321.462 x 201.690 um) | run 15, sign-off goals |
 | Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um core, 52.8% | run 15 layout, `make check-floorplan` |
 | Pins by edge, macros upright | as planned | no fault | run 15 layout, `make check-floorplan` |
@@ -62,10 +69,8 @@ on the typical-only SRAM timing views and are estimates.
 
 ## Open
 
-- The ECO database has had only a trial (`runs/eco_leakage_trial.rst`),
-  on the earlier closed layout of run 12; its whole sign-off run, its
-  hand-off views and the `--release` runs of both configurations are
-  still to be made.
+- The ECO database has no whole sign-off run yet, and neither
+  configuration has had a `--release` run, so release 1.0 is not marked.
 - The sign-off figures rest on the typical-only SRAM timing views and on
   the SRAMs' power from Liberty and the full-access figures, so slack,
   power and drop are estimates where the SRAMs take part. DRC is judged on
