@@ -38,6 +38,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 14a Routed, hold margin 10     152,437     +4.8       0            +4.9   none         0     35,174       ``pass_through_regions.rst``
 14  Routed, hold margin 18     158,530     +0.1       0            +11.3  none         0     35,632       ``pass_through_regions.rst``
 15  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_closed.rst``
+16  Leakage ECO, partial run   158,530     +10.2      0            +6.2   none         0     35,632       ``eco_leakage.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -80,6 +81,12 @@ Run 15 is ``make signoff`` from a clean clone of commit 7b72daa, whose
 flow rebuilt the layout of run 14 exactly. The whole run passed every
 check, and so did the own scripts; its figures are recorded in
 ``signoff.csv``.
+
+Run 16 is the leakage-recovery ECO on the closed database of run 15. Its
+WNS and hold are the sign-off command's, from a partial run that left out
+the checks of the sources, the RTL proof and the gate-level bench; the ECO
+keeps every cell and wire in place, so area and routing are those of run
+15.
 
 2 CI runs
 =========
