@@ -173,6 +173,9 @@ SRAMs                            43.2 mW
 Workload                         66.1 us at 889 ps
 ================================ ======================================
 
+On the ECO database (run 16) the sign-off command read 139.4 mW in all,
+with 1.06 mW of leakage, and the same drop.
+
 The static drop limit is 2% of the 0.7 V supply for each rail in all,
 block and SoC together. The block's own grid drops 1.51% (10.6 mV) on VDD
 and 1.45% (10.1 mV) on VSS, both worst at the above-line SRAM, which
