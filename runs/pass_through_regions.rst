@@ -2,9 +2,9 @@
 .. pass_through_regions.rst  pass-through regions and hold margin
 .. ===========================================================================
 
-==========================================
+===========================================
 Pass-through regions and hold margin of spr
-==========================================
+===========================================
 
 1 Cause
 =======

@@ -104,6 +104,8 @@ Commit 4fb9021  Sign-off of lock, design, coverage and       Two lanes of four t
                 placement, then the early sign-off, bench,
                 placement and goals on the placed layout,
                 proof, floorplan check
+Commit a956ff3  The same steps, on the flow with the          Two lanes of four threads  16 min 34 s
+                pass-through regions at the pin groups
 =============== ============================================ ========================== ===========
 
 The run of 4fb9021 adds coverage and the die-area goal. Its lanes are set

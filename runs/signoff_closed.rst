@@ -2,9 +2,9 @@
 .. signoff_closed.rst  whole sign-off run of the closed layout
 .. ===========================================================================
 
-=====================================
+======================================
 Whole sign-off of spr, closed (run 15)
-=====================================
+======================================
 
 1 Run
 =====
