@@ -290,7 +290,7 @@ ci-layout: place early bench-goals equiv check-floorplan
 include tools/simulator.mk
 include tools/scan.mk
 
-.PHONY: own-checks vt-mix clock-report signoff-closed signoff-eco
+.PHONY: own-checks vt-mix clock-report signoff-closed signoff-eco signoff-release
 
 SCRIPTS      := build/scripts
 newest        = $(shell ls -t $(1) 2>/dev/null | head -n 1)
@@ -354,6 +354,13 @@ endef
 # other, since each needs most of the machine.
 signoff: gds eco
 	@$(MAKE) --no-print-directory -k signoff-closed signoff-eco
+
+# The release bars of the command, with nothing open, on both databases.
+# A release run cannot record, so each configuration's figures must stand
+# in runs/signoff.csv first. At eight jobs a whole run reached 48 GB with
+# up to 17 GB in swap, while the RTL proof and the timing runs overlapped.
+signoff-release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j 8 --release"
 
 signoff-closed: gds
 	$(call signoff_run,spr,$(CONFIG),$(ROUTED),0)

@@ -16,6 +16,10 @@ one after leakage recovery, which swapped cells to higher threshold
 flavours in place, and it is the product. Both carry the same ports,
 pins, outline, placement, clock tree and wires.
 
+Both databases are signed off by the sign-off command: the closed one by
+the whole run 15, the ECO one by the whole run 18 with the command's
+release bars (``runs/signoff_closed.rst``, ``runs/signoff_release.rst``).
+
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks
 each Liberty view, the abstract and both constraint files against the
@@ -173,8 +177,8 @@ SRAMs                            43.2 mW
 Workload                         66.1 us at 889 ps
 ================================ ======================================
 
-On the ECO database (run 16) the sign-off command read 139.4 mW in all,
-with 1.06 mW of leakage, and the same drop.
+On the ECO database (runs 16 and 18) the sign-off command read 139.4 mW
+in all, with 1.06 mW of leakage, and the same drop.
 
 The static drop limit is 2% of the 0.7 V supply for each rail in all,
 block and SoC together. The block's own grid drops 1.51% (10.6 mV) on VDD

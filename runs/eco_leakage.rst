@@ -116,9 +116,18 @@ ECO database: the scan shift of its netlist through the 16 closed chains,
 the four-state reset run, the Vt mix with the RVT floor, the clock report
 at SS, TT and FF, and the floorplan check.
 
-4 Not run
-=========
+4 Whole sign-off run
+====================
 
-No whole sign-off run has been made on the ECO database: the checks of
-the sources, the RTL proof and the gate-level bench did not run on it. No
-``--release`` run has been made on either configuration.
+The partial run above left out the checks of the sources, the RTL proof
+and the gate-level bench. The whole run of the sign-off command on the
+ECO database, with its release bars, came later (run 18, after run 17
+recorded the ECO configuration's figures) and ended in ``SIGNOFF PASS``
+with every own script passing; its record is ``signoff_release.rst``.
+
+The hold guard of 18 ps stands. A variant of the ECO with a 22 ps guard,
+which reverts only the cells that speed a hold path, was tried on the
+earlier layout, where the ECO's session read up to 11 ps more hold slack
+than sign-off. On the closed layout of run 15 the 18 ps guard left the
+sign-off hold of every path within ``clk`` at its closed worst of
++14.6 ps and the worst of all at +6.2 ps, so the variant was not taken.

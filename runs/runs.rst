@@ -39,6 +39,8 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 14  Routed, hold margin 18     158,530     +0.1       0            +11.3  none         0     35,632       ``pass_through_regions.rst``
 15  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_closed.rst``
 16  Leakage ECO, partial run   158,530     +10.2      0            +6.2   none         0     35,632       ``eco_leakage.rst``
+17  ECO figures recorded      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
+18  ECO release run, PASS      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -87,6 +89,12 @@ WNS and hold are the sign-off command's, from a partial run that left out
 the checks of the sources, the RTL proof and the gate-level bench; the ECO
 keeps every cell and wire in place, so area and routing are those of run
 15.
+
+Run 17 is the sign-off command with ``--record`` and ``--only`` for the
+checks that give the main figures, on the ECO database, since a release
+run cannot record. Run 18 is ``make signoff-eco`` with the command's
+release bars on the same database: the whole run passed every check, and
+so did the own scripts.
 
 2 CI runs
 =========

@@ -14,76 +14,90 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 
 ## Status
 
-The closed database is **signed off**: `make signoff` from a clean clone
-of commit 7b72daa rebuilt it and the whole run of the sign-off command on
-it ended in `SIGNOFF PASS` (run 15, record `runs/signoff_closed.rst`,
-figures in `runs/signoff.csv`), in both modes at the SS, TT and FF
-corners, and the project's own scripts passed on the same layout.
-`signoff/pending` is empty. The layout pictures come from that layout.
+**Release 1.0 is not marked yet.** Both databases are signed off; the
+release run of the closed configuration is the last step before the
+release.
 
-The leakage-recovery ECO (`make eco`, run 16, record
-`runs/eco_leakage.rst`) swaps 13,462 cells of the closed database to a
-higher threshold flavour in place, with no moved cell and no changed wire,
-and takes leakage at TT from 1.106 to 1.068 mW. Its database is the
-product. The own scripts pass on it, and a partial run of the sign-off
-command on `signoff/spr_eco.toml` is recorded there, but its whole
-sign-off run has not been made yet, so **the ECO database is not signed
-off**. `make handoff` builds and checks the views of both databases
-(`runs/handoff.rst`).
+- The **closed database** is signed off: `make signoff` from a clean clone
+  of commit 7b72daa rebuilt it, and the whole run of the sign-off command
+  on it ended in `SIGNOFF PASS` (run 15, record `runs/signoff_closed.rst`,
+  figures in `runs/signoff.csv`), in both modes at the SS, TT and FF
+  corners, and the project's own scripts passed on the same layout.
+- The **ECO database** is the product and is signed off. The
+  leakage-recovery ECO (`make eco`, run 16, record `runs/eco_leakage.rst`)
+  swaps 13,462 cells of the closed database to a higher threshold flavour
+  in place, with no moved cell and no changed wire, and takes leakage at TT
+  from 1.106 to 1.068 mW by the flow's count (1.103 to 1.064 mW by the
+  sign-off command). Its figures were recorded by run 17, and the
+  whole run of the sign-off command with `--release` on
+  `signoff/spr_eco.toml` (run 18, on commit 7b577bb) ended in
+  `SIGNOFF PASS`, with the own scripts passing on the ECO database
+  (record `runs/signoff_release.rst`).
+- `make handoff` builds and checks the views of both databases
+  (`runs/handoff.rst`); `doc/integration.rst` is what chip integration
+  reads.
+- `signoff/pending` is empty, and `tb/pending` does not exist.
+
+The layout pictures come from the closed layout of run 15, which the ECO
+database shares but for the cells' threshold flavours.
 
 RTL freeze: the RTL is frozen at commit 7e8f1b8. At freeze the block
 synthesizes to 134,341 cells (35,954 registers) and 21,467 um2 of
 standard cells, 24,273 um2 after the scan swap, beside 9,129 um2 of
 macros; 53% starting utilization then gives a core of 319.3 x 199.5 um at
 1.6:1, which the locked die-area goal now holds. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The ECO needed no RTL
+or test change, so `eco/` holds no patch.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.rst` keeps
-the table of runs and a record of each. Run 15 is the whole sign-off run
-on the closed layout that the flow of commit 7b72daa builds from the RTL
-of 7e8f1b8; the own scripts ran on the same layout. The slack figures rest
-on the typical-only SRAM timing views and are estimates.
+Figures come from the runs named in the table; `runs/runs.rst` keeps the
+table of runs and a record of each. The closed database is the layout
+that the flow of commit 7b72daa builds from the RTL of 7e8f1b8, judged by
+run 15. The ECO database is that layout after the ECO of commit a362796
+(run 16), judged by run 18. Where one figure stands for both, the ECO did
+not change it: the ECO keeps every cell, pin and wire in place. The slack
+figures rest on the typical-only SRAM timing views and are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +9.6 ps | run 15, sign-off slack |
-| AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | run 15, sign-off slack |
-| Hold, func and shift, at SS, TT and FF | >= 0 | +6.2 ps (FF); within `clk` +14.6 ps | run 15, sign-off slack |
-| Scan shift at 100 MHz | 10 ns | +4.67 ns setup, +9.3 ps hold | run 15, sign-off slack |
-| Static IR drop | <= 2% per rail | VDD 1.51%, VSS 1.45% at 140 mW | run 15, sign-off ir |
-| Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | run 15, bench `workload` |
-| Engines | 3 or 4 | 4 (3 measured 6,714 against 6,667) | `runs/engines.rst` |
-| SLVT share | <= 35% of cells | 5.7% closed (RVT 75.6%), 3.1% ECO | runs 15 and 16, `make vt-mix` |
-| RVT share after recovery | >= 30% of cells, every mode met | 82.2% (LVT 14.7%) | run 16, `make vt-mix` and ECO timing |
-| Leakage at TT, ECO goal | <= 1.07 mW | 1.068 mW (closed 1.106 mW) | run 16, ECO report |
-| Die area | <= 64,836 um2 | 64,836 um2 (321.462 x 201.690 um) | run 15, sign-off goals |
-| Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um core, 52.8% | run 15 layout, `make check-floorplan` |
-| Pins by edge, macros upright | as planned | no fault | run 15 layout, `make check-floorplan` |
-| Routing layers | signal M1 to M7, supply M8 and M9 | met | run 15, sign-off routing |
-| Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | run 15 layout, `make scan-shift` |
-| Clock skew at port registers | 5% of the period or 30 ps of the mean | 14.7 ps worst | run 15, sign-off clocks |
-| `axi_clk` against `clk` | within the 20 ps port skew | 0.8, 3.7, 5.6 ps at SS, TT, FF | run 15 layout, `make clock-report` |
-| Cells | about 50,000 planned | 134,334 synthesized, 158,530 placed | run 15, sign-off size and placement |
+| Target | Limit | Closed, run 15 | ECO, run 18 | Source |
+|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, func | 889 ps, setup slack >= 0 | +9.6 ps | +10.2 ps | sign-off slack |
+| AXI4-Lite clock, func | 1,778 ps | met (clk paths bind) | met (clk paths bind) | sign-off slack |
+| Hold, func and shift, at SS, TT and FF | >= 0 | +6.2 ps (FF); within `clk` +14.6 ps | +6.2 ps (FF), the same path; within `clk` +14.6 ps | sign-off slack |
+| Scan shift at 100 MHz | 10 ns | +4.67 ns setup, +9.3 ps hold | +4.67 ns setup, +8.6 ps hold | sign-off slack |
+| Static IR drop | <= 2% per rail | VDD 1.51%, VSS 1.45% at 139.8 mW | VDD 1.51%, VSS 1.45% at 139.4 mW | sign-off ir |
+| Throughput | <= 5,000 cycles per CTU at 4 engines | 4,515 | 4,515 | bench `workload` |
+| Engines | 3 or 4 | 4 (3 measured 6,714 against 6,667) | 4 | `runs/engines.rst` |
+| SLVT share | <= 35% of cells | 5.7% (RVT 75.6%) | 3.1% | `make vt-mix`, runs 15 and 16 |
+| RVT share after recovery | >= 30% of cells, every mode met | | 82.2% (LVT 14.7%) | `make vt-mix`, run 16 |
+| Leakage at TT | ECO goal <= 1.07 mW | 1.103 mW | 1.064 mW | sign-off power |
+| Die area | <= 64,836 um2 | 64,836 um2 (321.462 x 201.690 um) | the same | sign-off goals |
+| Outline | 1.6:1, 53% starting utilization | 319.3 x 199.5 um core, 52.8% | the same | `make check-floorplan` |
+| Pins by edge, macros upright | as planned | no fault | no fault | `make check-floorplan` |
+| Routing layers | signal M1 to M7, supply M8 and M9 | met | met, every layer unchanged | sign-off routing and frozen |
+| Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | all 16 shift | `make scan-shift` |
+| Clock skew at port registers | 5% of the period or 30 ps of the mean | 14.7 ps worst | 14.7 ps worst | sign-off clocks |
+| `axi_clk` against `clk` | within the 20 ps port skew | 0.8, 3.7, 5.6 ps at SS, TT, FF | 0.8, 3.7, 5.6 ps at SS, TT, FF | `make clock-report` |
+| Cells | about 50,000 planned | 134,334 synthesized, 158,530 placed | the same | sign-off size and placement |
 
 ## Open
 
-- The ECO database has no whole sign-off run yet, and neither
-  configuration has had a `--release` run, so release 1.0 is not marked.
+- Release 1.0 waits for the `--release` run of the closed configuration.
 - The sign-off figures rest on the typical-only SRAM timing views and on
   the SRAMs' power from Liberty and the full-access figures, so slack,
   power and drop are estimates where the SRAMs take part. DRC is judged on
   139 of the die's 693 windows of 10 um.
 - Hold at FF is +6.2 ps on the path from the chain 15 lockup latch
   (`axi_clk`) into `clk`, and under 10 ps on five more paths that start at
-  a port or in `axi_clk`. Paths within `clk` keep +14.6 ps or more
-  (`doc/floorplan.rst`, section 6.1).
+  a port or in `axi_clk`, in both databases. Paths within `clk` keep
+  +14.6 ps or more (`doc/floorplan.rst`, section 6.1).
 - The block has 2.7 times the planned 50,000 cells. Each engine
   synthesizes to about 24,000 to 31,000 cells against the estimate of
   10,000; the 16-row window of filter intermediates alone is 3,840
   flip-flops and about 12,000 cells an engine. Hold repair adds about
   14,000 buffers.
+- The leakage ECO recovers 18% of the cells' leakage at TT; the SRAMs'
+  typical views give 82% of the block's leakage, and no swap reaches them.
 - The RTL proof of the sign-off command compares 377 of its 109,481
   points, all in the engines' decision registers, over 20,000 random
   cycles rather than by proof; the placed netlist is also proved equal to
@@ -123,5 +137,6 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make eco` | The leakage-recovery ECO on the closed database, in `build/eco` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and Vt mix of both databases, checked against the routed block |
 | `make signoff` | Both databases to GDS, the whole sign-off run on each and the project's own checks |
+| `make signoff-release` | The same with the sign-off command's release bars, once the figures of both configurations stand in `runs/signoff.csv` |
 
 CI runs `.ci/run`, which calls `make ci`.
