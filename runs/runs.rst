@@ -41,6 +41,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 16  Leakage ECO, partial run   158,530     +10.2      0            +6.2   none         0     35,632       ``eco_leakage.rst``
 17  ECO figures recorded      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
 18  ECO release run, PASS      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
+19  Closed release run, PASS   158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_release.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -94,7 +95,9 @@ Run 17 is the sign-off command with ``--record`` and ``--only`` for the
 checks that give the main figures, on the ECO database, since a release
 run cannot record. Run 18 is ``make signoff-eco`` with the command's
 release bars on the same database: the whole run passed every check, and
-so did the own scripts.
+so did the own scripts. Run 19 is ``make signoff-closed`` with the release
+bars on the closed database of run 15, with the same outcome and the
+figures of run 15.
 
 2 CI runs
 =========

@@ -116,6 +116,7 @@ verdict and every script passed.
 5 Not judged
 ============
 
-No ``--release`` run was made on this layout. Antennas are not judged,
+No ``--release`` run was made in this run; the release run on this
+layout is run 19 (``signoff_release.rst``). Antennas are not judged,
 since the kit has no antenna rules, and the macros' insides are black boxes
 to DRC and LVS. The DRC windows not drawn in this run were not checked.

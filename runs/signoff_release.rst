@@ -123,4 +123,40 @@ DRC                              0 non-stock markers
 3 Closed database, release run (run 19)
 =======================================
 
-Not made at this commit.
+``make signoff-closed SIGNOFF_FLAGS="-j 8 --release"`` ran next in the same
+clone at commit 7b577bb, whose flow is that of run 15, so that make
+rebuilt nothing: the whole run of the sign-off command on
+``signoff/spr.toml`` with its release bars, then the own scripts on the
+closed database. Nothing else ran on the machine. The make target took 2
+hours 20 minutes, memory in use reached 48 GB with up to 15 GB in swap,
+and the largest process held 38 GB. The run's report states
+``release: true``. The verdict and the make target's last line::
+
+  SIGNOFF PASS spr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  signoff spr: SIGNOFF PASS spr: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, own scripts passed, signed off
+
+Every check that passed in run 15 passed again, and the record check found
+all sixteen figures within their bands of run 15; the figures are those of
+run 15 to the last digit (setup +9.6 ps at SS, hold +6.2 ps at FF, power
+139.8 mW, leakage 1.103 mW, drop 1.51%). From the timer's endpoint table
+of ``func`` at FF, 99 hold endpoints are under 15 ps and 6 under 10 ps, and
+the worst within ``clk`` is +14.6 ps, the same path as on the ECO
+database. The own scripts printed::
+
+  scan-shift: SCAN PASS 16 chains, 6749 shifts
+  reset-known: KNOWN PASS 207 clk edges checked
+  vt mix: passed
+  clock report: clocks balanced and port registers near the mean at the slow corner
+  clock report: clocks balanced and port registers near the mean at the typical corner
+  clock report: clocks balanced and port registers near the mean at the fast corner
+  floorplan check: passed (0 faults)
+
+4 Not judged
+============
+
+Antennas are not judged, since the kit has no antenna rules, and the
+macros' insides are black boxes to DRC and LVS. The project lists no fault
+of its own for the command. The view check's fault run (``make
+handoff-fault``) is the project's own and did not run in these runs.

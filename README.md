@@ -14,15 +14,18 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 
 ## Status
 
-**Release 1.0 is not marked yet.** Both databases are signed off; the
-release run of the closed configuration is the last step before the
-release.
+**Release 1.0** is the commit tagged `v1.0`. Both databases are signed
+off, each by a whole run of the sign-off command with its release bars
+(runs 18 and 19, record `runs/signoff_release.rst`), with every own
+script passing, and nothing is open in the pending lists.
 
 - The **closed database** is signed off: `make signoff` from a clean clone
   of commit 7b72daa rebuilt it, and the whole run of the sign-off command
   on it ended in `SIGNOFF PASS` (run 15, record `runs/signoff_closed.rst`,
   figures in `runs/signoff.csv`), in both modes at the SS, TT and FF
-  corners, and the project's own scripts passed on the same layout.
+  corners, and the project's own scripts passed on the same layout. The
+  release run on it (run 19, on commit 7b577bb) passed again with the
+  same figures.
 - The **ECO database** is the product and is signed off. The
   leakage-recovery ECO (`make eco`, run 16, record `runs/eco_leakage.rst`)
   swaps 13,462 cells of the closed database to a higher threshold flavour
@@ -82,7 +85,6 @@ figures rest on the typical-only SRAM timing views and are estimates.
 
 ## Open
 
-- Release 1.0 waits for the `--release` run of the closed configuration.
 - The sign-off figures rest on the typical-only SRAM timing views and on
   the SRAMs' power from Liberty and the full-access figures, so slack,
   power and drop are estimates where the SRAMs take part. DRC is judged on
