@@ -39,7 +39,7 @@ script passing, and nothing is open in the pending lists.
 - `make handoff` builds and checks the views of both databases
   (`runs/handoff.rst`); `doc/integration.rst` is what chip integration
   reads.
-- `signoff/pending` is empty, and `tb/pending` does not exist.
+- `tb/pending`, the list of open items, is empty.
 
 The layout pictures come from the closed layout of run 15, which the ECO
 database shares but for the cells' threshold flavours.
@@ -112,14 +112,14 @@ figures rest on the typical-only SRAM timing views and are estimates.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `spr` |
-| `tb/` | Top-level and engine testbenches, macro and cell simulation models |
+| `tb/` | Top-level and engine testbenches, macro and cell simulation models, and the list of open items (`tb/pending`) |
 | `model/` | Bit-exact reference model, case generator, scheduler cycle model |
 | `tests/cases/` | Generated test cases (with their generator in `model/`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout scripts: setup, floorplan, grid, scan, placement, clock tree, routing, GDS |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `scripts/` | The project's own checks and small utilities |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, floorplan and clocking, integration notes, review record |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 
