@@ -20,7 +20,7 @@ Both databases are signed off by the sign-off command: the closed one by
 the whole run 15 and again by run 19 with the command's release bars, the
 ECO one by the whole run 18 with the release bars
 (``runs/signoff_closed.rst``, ``runs/signoff_release.rst``). Release 1.0
-is the commit tagged ``v1.0``.
+is commit 8eedffa.
 
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks

@@ -14,7 +14,7 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 
 ## Status
 
-**Release 1.0** is commit 8eedffa, tagged `v1.0`. Both databases are signed
+**Release 1.0** is commit 8eedffa. Both databases are signed
 off, each by a whole run of the sign-off command with its release bars
 (runs 18 and 19, record `runs/signoff_release.rst`), with every own
 script passing, and nothing is open in the pending lists.
