@@ -326,15 +326,30 @@ own-checks: scan-shift reset-known vt-mix clock-report check-floorplan
 
 # The command runs first and the own scripts after it, whatever it found.
 # Its verdict OPEN leaves the block not signed off, as the last line says,
-# but only FAIL or ERROR, or a failed script, fails the target. The whole
-# run needs up to 38 GB at six cores.
-SIGNOFF_FLAGS ?= -j 6 --record
+# but only FAIL or ERROR, or a failed script, fails the target.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?= -j $(SIGNOFF_JOBS) --record
+
+# Memory and swap together that a whole run needs at eight jobs, in GiB:
+# the measured peak with a margin (runs/signoff_memory.rst). A machine of
+# 47 GiB needs swap. Runs at three and six jobs were ended for memory
+# without it, and one job stayed within the memory but was too slow for a
+# whole run.
+SIGNOFF_NEED_GIB ?= 72
+
+.PHONY: machine-check
+
+machine-check:
+	@python3 scripts/machine_need.py --need $(SIGNOFF_NEED_GIB) --what "a whole sign-off run at $(SIGNOFF_JOBS) jobs"
 
 # $(call signoff_run,NAME,CONFIG,DATABASE,VT_RECOVERY,MORE_SETTINGS)
+# The sampler beside the command keeps the memory in use every 5 s.
 define signoff_run
 	@mkdir -p build/signoff
-	@{ signoff run $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1); echo $$? > build/signoff/$(1).status; } 2>&1 \
-	    | tee build/signoff/$(1).log
+	@{ signoff run $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1) & run=$$!; \
+	   python3 scripts/memory_sampler.py build/signoff/$(1).memory.csv --pid $$run --out signoff/$(1) & \
+	   wait $$run; echo $$? > build/signoff/$(1).status; wait; } 2>&1 | tee build/signoff/$(1).log
+	@python3 scripts/memory_sampler.py build/signoff/$(1).memory.csv --summary | tee build/signoff/$(1).memory.txt
 	@failed=0; \
 	  [ "$$(cat build/signoff/$(1).status)" = 0 ] || failed=1; \
 	  own=passed; \
@@ -350,24 +365,24 @@ define signoff_run
 	  [ $$failed = 0 ]
 endef
 
-# Both databases are built before either run, and the two runs follow each
-# other, since each needs most of the machine.
-signoff: gds eco
+# The machine is checked before the databases are built, and again before
+# each run. The two runs follow each other, since each needs most of the
+# machine.
+signoff: machine-check gds eco
 	@$(MAKE) --no-print-directory -k signoff-closed signoff-eco
 
 # The release bars of the command, with nothing open, on both databases.
 # A release run cannot record, so each configuration's figures must stand
-# in runs/signoff.csv first. At eight jobs a whole run reached 48 GB with
-# up to 17 GB in swap, while the RTL proof and the timing runs overlapped.
-signoff-release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j 8 --release"
+# in runs/signoff.csv first.
+signoff-release: machine-check
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) --release"
 
-signoff-closed: gds
+signoff-closed: machine-check gds
 	$(call signoff_run,spr,$(CONFIG),$(ROUTED),0)
 
 # The ECO database keeps the closed one's placement and scan chains, so the
 # scan shift runs its netlist through the closed chains.
-signoff-eco: eco
+signoff-eco: machine-check eco
 	$(call signoff_run,spr_eco,signoff/spr_eco.toml,$(ECO)/6_final.odb,1,SCAN_NETLIST=$(ECO)/6_final.v SCAN_DIR=build/scripts/scan_eco)
 
 versions:
