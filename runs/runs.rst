@@ -39,9 +39,11 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 14  Routed, hold margin 18     158,530     +0.1       0            +11.3  none         0     35,632       ``pass_through_regions.rst``
 15  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_closed.rst``
 16  Leakage ECO, partial run   158,530     +10.2      0            +6.2   none         0     35,632       ``eco_leakage.rst``
-17  ECO figures recorded      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
+17  ECO figures recorded       158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
 18  ECO release run, PASS      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release.rst``
 19  Closed release run, PASS   158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_release.rst``
+20  Sign-off, one job, stopped 158,530                                                                    ``signoff_memory.rst``
+21  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_memory.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -98,6 +100,14 @@ release bars on the same database: the whole run passed every check, and
 so did the own scripts. Run 19 is ``make signoff-closed`` with the release
 bars on the closed database of run 15, with the same outcome and the
 figures of run 15.
+
+Run 20 is the sign-off command at one job, with no swap, on the closed
+database rebuilt from commit 16c82ae. It was stopped after 1 hour 50
+minutes with nine checks passed, to measure its memory alone. Run 21 is
+``make signoff-closed`` from a clean clone of commit 70454d4 at eight
+jobs with 40 GiB of swap, whose flow rebuilt the DEF of run 20 byte for
+byte. It passed every check with the figures of run 15, and so did the own
+scripts.
 
 2 CI runs
 =========
