@@ -92,8 +92,9 @@ setup and 8 ps hold uncertainty of each clock.
 
 The chip must balance each clock port to the block's insertion delay,
 which is the mean arrival at the block's registers. The figures of the
-closed database (run 14, ``make clock-report``) are listed below. The ECO
-keeps every clock cell, so they hold for both databases.
+closed database, from ``make clock-report`` after the whole sign-off run
+21, are listed below. The ECO keeps every clock cell and wire, so they
+hold for both databases.
 
 ======== ============ ============ ============ =============
 Corner   ``clk`` (ps) ``axi_clk``  Difference   ``clk`` skew

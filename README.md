@@ -39,7 +39,21 @@ script passing, and nothing is open in the pending lists.
 - `make handoff` builds and checks the views of both databases
   (`runs/handoff.rst`); `doc/integration.rst` is what chip integration
   reads.
-- `tb/pending`, the list of open items, is empty.
+- `tb/pending`, the list of open items, is empty. The testbench in `tb/`
+  and the limits in `signoff/spr.limits.toml` are locked, and the sign-off
+  command's lock check compares both.
+
+**Release 1.0.1** is not marked yet. It changes nothing in the layout: it
+states the machine that a whole sign-off run needs (section Machine),
+makes `make signoff` and `make signoff-release` refuse a machine without
+that memory and swap, and samples the memory of every whole run (record
+`runs/signoff_memory.rst`). At eight jobs a whole run peaks at 60.5 GiB
+of memory and swap together, more than a machine of 47 GiB holds without
+swap. `make signoff-closed` from a clean clone of commit 70454d4, on such
+a machine with 40 GiB of swap, ended in `SIGNOFF PASS` with every own
+script passing and every recorded figure equal to run 15's (run 21). The
+ECO configuration's whole run and the release runs of both
+configurations on the stated machine are still to be made.
 
 The layout pictures come from the closed layout of run 15, which the ECO
 database shares but for the cells' threshold flavours.
@@ -80,11 +94,17 @@ figures rest on the typical-only SRAM timing views and are estimates.
 | Routing layers | signal M1 to M7, supply M8 and M9 | met | met, every layer unchanged | sign-off routing and frozen |
 | Scan | 16 chains within 5% | 2,246 to 2,247 flops, all 16 shift | all 16 shift | `make scan-shift` |
 | Clock skew at port registers | 5% of the period or 30 ps of the mean | 14.7 ps worst | 14.7 ps worst | sign-off clocks |
-| `axi_clk` against `clk` | within the 20 ps port skew | 0.8, 3.7, 5.6 ps at SS, TT, FF | 0.8, 3.7, 5.6 ps at SS, TT, FF | `make clock-report` |
+| `axi_clk` against `clk` | within the 20 ps port skew | 0.8, 3.7, 5.6 ps at SS, TT, FF (run 21) | every clock cell and wire unchanged (run 18) | `make clock-report`, sign-off frozen |
 | Cells | about 50,000 planned | 134,334 synthesized, 158,530 placed | the same | sign-off size and placement |
 
 ## Open
 
+- Release 1.0.1 is not marked. The ECO configuration's whole run on the
+  stated machine and the release runs of both configurations are still
+  to be made (`runs/signoff_memory.rst`, section 6).
+- Whether one job of the sign-off command fits 47 GiB without swap is not
+  known. Run 20 held up to 44.2 GiB and was stopped after nine checks,
+  because a whole run at one job would take most of a day.
 - The sign-off figures rest on the typical-only SRAM timing views and on
   the SRAMs' power from Liberty and the full-access figures, so slack,
   power and drop are estimates where the SRAMs take part. DRC is judged on
@@ -138,7 +158,39 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ir` | The flow's own static drop estimate of the routed layout, under the bumps of the sign-off configuration |
 | `make eco` | The leakage-recovery ECO on the closed database, in `build/eco` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and Vt mix of both databases, checked against the routed block |
-| `make signoff` | Both databases to GDS, the whole sign-off run on each and the project's own checks |
+| `make signoff` | After a check of the machine's memory and swap (section Machine), both databases to GDS, the whole sign-off run on each with its memory sampled, and the project's own checks |
 | `make signoff-release` | The same with the sign-off command's release bars, once the figures of both configurations stand in `runs/signoff.csv` |
 
 CI runs `.ci/run`, which calls `make ci`.
+
+## Machine
+
+A whole run of the sign-off command needs more memory than a machine of
+the project's kind has, which is 15 cores and 47 GiB without swap. The
+command's own process holds up to 37 GiB, and the readers of the RTL
+proof and the mutants check take 10 to 15 GiB each. The machine that
+`make signoff` and `make signoff-release` need is listed below, as
+measured in run 21 (`runs/signoff_memory.rst`).
+
+| Resource | Need |
+|---|---|
+| Cores | 8 jobs of the sign-off command (`SIGNOFF_JOBS`), 8 threads of the flow (`THREADS`) |
+| Memory and swap | 72 GiB together (`SIGNOFF_NEED_GIB`), the peak of 60.5 GiB with a margin, so a swap file of 25 GiB or more beside 47 GiB |
+| Disk | 8 GB for `build/` after run 21, which built the closed database alone, and the swap file |
+| Time | 10 minutes for the flow and the ECO, about 2 hours for each configuration's whole run (1 h 55 min for the closed one in run 21, 2 h 26 min for the ECO one in run 18), so about 4.5 hours for `make signoff` and the same again for `make signoff-release` |
+
+Both targets check the memory and swap first and refuse to start below
+the need, because a run that the kernel ends for memory gives no verdict.
+One job stayed within 47 GiB as far as it ran, but a whole run at one
+job would take most of a day, so it is no default. As root, a swap file
+is added to such a machine by these commands:
+
+```
+fallocate -l 40G /swapfile
+chmod 600 /swapfile
+mkswap /swapfile
+swapon /swapfile
+```
+
+`swapoff /swapfile` and removing the file undo it. The swap file does
+not outlast a replaced machine, so it is added again on each new one.
