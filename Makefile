@@ -331,11 +331,11 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= -j $(SIGNOFF_JOBS) --record
 
 # Memory and swap together that a whole run needs at eight jobs, in GiB:
-# the peak of 60.5 GiB in run 21 with a margin (runs/signoff_memory.rst).
-# A machine of 47 GiB needs swap. Runs at three and six jobs were ended
-# for memory without it, and one job stayed within the memory as far as
-# it ran but was too slow for a whole run.
-SIGNOFF_NEED_GIB ?= 72
+# the larger peak of runs 21 and 22, 67.2 GiB, with a margin
+# (runs/signoff_memory.rst). A machine of 47 GiB needs swap. Runs at three
+# and six jobs were ended for memory without it, and one job stayed within
+# the memory as far as it ran but was too slow for a whole run.
+SIGNOFF_NEED_GIB ?= 80
 
 .PHONY: machine-check
 

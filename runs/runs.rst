@@ -44,6 +44,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 19  Closed release run, PASS   158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_release.rst``
 20  Sign-off, one job, stopped 158,530                                                                    ``signoff_memory.rst``
 21  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_memory.rst``
+22  ECO sign-off, PASS         158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_memory.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -108,6 +109,9 @@ minutes with nine checks passed, to measure its memory alone. Run 21 is
 jobs with 40 GiB of swap, whose flow rebuilt the DEF of run 20 byte for
 byte. It passed every check with the figures of run 15, and so did the own
 scripts.
+Run 22 is ``make signoff-eco`` in the same clone, whose ECO rebuilt the
+database of run 16. It passed every check with the figures of runs 17
+and 18, and so did the own scripts.
 
 2 CI runs
 =========

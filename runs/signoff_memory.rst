@@ -2,9 +2,9 @@
 .. signoff_memory.rst  memory need of a whole sign-off run
 .. ===========================================================================
 
-=============================================
-Memory of a whole sign-off run (runs 20, 21)
-=============================================
+=================================================
+Memory of a whole sign-off run (runs 20 to 22)
+=================================================
 
 1 Cause
 =======
@@ -75,8 +75,9 @@ in 1.4 seconds and before any build::
   and this machine has 47.2 GiB of memory and 0.0 GiB of swap. Add swap as the README's
   section on the machine says.
 
-With 40 GiB of swap added, ``SIGNOFF_NEED_GIB=200`` was refused in the
-same way, and so was a copy of ``/proc/meminfo`` with 8.6 GiB free. A copy
+The need then stood at 72 GiB, and it was raised to 80 GiB after run
+22 (section 6). With 40 GiB of swap added, ``SIGNOFF_NEED_GIB=200`` was
+refused in the same way, and so was a copy of ``/proc/meminfo`` with 8.6 GiB free. A copy
 without ``MemAvailable`` fails with its own message.
 
 4 Eight jobs with swap (run 21)
@@ -134,22 +135,57 @@ Minute      Memory and swap (GiB)    Swap (GiB) Largest processes
                                                 5.1 GiB
 =========== ======================== ========== ===================================
 
-5 The need
+5 ECO configuration, eight jobs with swap (run 22)
+==================================================
+
+``make signoff-eco`` then ran in the same clone, moved to commit a375c96,
+whose flow and ECO sources are those of run 21. Make rebuilt only the
+ECO database, which swapped 13,462 cells as in run 16. The command took 1 hour 54 minutes and the whole target 1 hour 57
+minutes. The figures recorded in ``runs/signoff.csv`` came out equal to
+those of run 17 to the last digit, so the file did not change. The
+verdict and the make target's last line are given below::
+
+  SIGNOFF PASS spr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  signoff spr_eco: SIGNOFF PASS spr_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+  faults, record, own scripts passed, signed off
+
+The frozen check passed 23 of 23 items, and setup +10.2 ps at SS, hold
++6.2 ps at FF in ``func`` and +8.6 ps in ``shift``, leakage 1.064 mW and
+power 139.4 mW at TT, and drop 1.51% are those of run 18. The own scripts
+passed on the ECO database, the Vt mix with the RVT floor. The sampler
+printed the lines below.
+
+::
+
+  memory: 1363 samples over 114 min, machine 47.2 GiB
+  memory: peak of memory and swap in use 67.2 GiB at 6 min (47.20 GiB memory, 20.00 GiB swap,
+          run's processes 45.35 GiB)
+  memory:   18315:yosys.bin           10.50 GiB  check rtl
+  memory:   18292:yosys.bin           10.27 GiB  check mutants
+  memory:   18308:yosys.bin           10.14 GiB  check mutants
+  memory:   17228:python3              3.73 GiB  check -
+  memory: largest process 17228:python3 37.71 GiB at 13 min, check -
+  memory: most swap in use 20.0 GiB
+
+The peak has the same cause as in run 21, the three readers side by
+side, with 6.7 GiB more swap. Runs 21 and 22 together are ``make signoff``
+of this commit, made as its two runs one after the other.
+
+6 The need
 ==========
 
-``SIGNOFF_NEED_GIB`` is 72 GiB, the peak of 60.5 GiB with a margin of
-about a fifth, since the RTL proof's reader took 13.2 GiB in this run and
-14.6 GiB in run 20, and the ECO configuration was not sampled. With 47 GiB of memory, that
-asks for 25 GiB of swap or more. Eight jobs stay the default
-(``SIGNOFF_JOBS``) because they are the fastest of the job counts run on
-this design: 1 hour 55 minutes here, against 2 hours 48 minutes at six
-jobs in run 15.
+``SIGNOFF_NEED_GIB`` is 80 GiB, the larger peak of 67.2 GiB (run 22) with
+a margin of about a fifth, since the RTL proof's reader took 13.2 GiB in
+run 21 and 14.6 GiB in run 20. With 47 GiB of memory, that asks for 33
+GiB of swap or more. Eight jobs stay the default (``SIGNOFF_JOBS``)
+because they are the fastest of the job counts run on this design: 1
+hour 55 minutes in run 21, against 2 hours 48 minutes at six jobs in run
+15. The need is not scaled to other job counts, so a run at fewer jobs
+is held to the same figure.
 
-6 Not run
+7 Not run
 =========
 
-The ECO configuration's whole run was not made under the sampler, and
-neither were the release runs of either configuration, so release 1.0.1
-is not marked. Run 18 gave 48 GB in use with up to 17 GB in swap for the
-ECO configuration at eight jobs, within the need. Two jobs were not
-tried, and one job was not run to its end.
+The release runs of both configurations on the stated machine were not
+made, so release 1.0.1 is not marked. Two jobs were not tried, and one
+job was not run to its end.

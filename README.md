@@ -48,12 +48,13 @@ states the machine that a whole sign-off run needs (section Machine),
 makes `make signoff` and `make signoff-release` refuse a machine without
 that memory and swap, and samples the memory of every whole run (record
 `runs/signoff_memory.rst`). At eight jobs a whole run peaks at 60.5 GiB
-of memory and swap together, more than a machine of 47 GiB holds without
-swap. `make signoff-closed` from a clean clone of commit 70454d4, on such
-a machine with 40 GiB of swap, ended in `SIGNOFF PASS` with every own
-script passing and every recorded figure equal to run 15's (run 21). The
-ECO configuration's whole run and the release runs of both
-configurations on the stated machine are still to be made.
+(closed) and 67.2 GiB (ECO) of memory and swap together, more than a
+machine of 47 GiB holds without swap. On such a machine with 40 GiB of swap, the two runs of `make
+signoff` from a clean clone (commits 70454d4 and a375c96, which differ in
+records only) ended in `SIGNOFF PASS` on both databases with every own
+script passing, and every recorded figure came out equal to those of 1.0
+(runs 21 and 22). The release runs of both configurations on the stated
+machine are still to be made.
 
 The layout pictures come from the closed layout of run 15, which the ECO
 database shares but for the cells' threshold flavours.
@@ -99,9 +100,9 @@ figures rest on the typical-only SRAM timing views and are estimates.
 
 ## Open
 
-- Release 1.0.1 is not marked. The ECO configuration's whole run on the
-  stated machine and the release runs of both configurations are still
-  to be made (`runs/signoff_memory.rst`, section 6).
+- Release 1.0.1 is not marked. The release runs of both configurations
+  on the stated machine are still to be made (`runs/signoff_memory.rst`,
+  section 7).
 - Whether one job of the sign-off command fits 47 GiB without swap is not
   known. Run 20 held up to 44.2 GiB and was stopped after nine checks,
   because a whole run at one job would take most of a day.
@@ -170,12 +171,12 @@ the project's kind has, which is 15 cores and 47 GiB without swap. The
 command's own process holds up to 37 GiB, and the readers of the RTL
 proof and the mutants check take 10 to 15 GiB each. The machine that
 `make signoff` and `make signoff-release` need is listed below, as
-measured in run 21 (`runs/signoff_memory.rst`).
+measured in runs 21 and 22 (`runs/signoff_memory.rst`).
 
 | Resource | Need |
 |---|---|
 | Cores | 8 jobs of the sign-off command (`SIGNOFF_JOBS`), 8 threads of the flow (`THREADS`) |
-| Memory and swap | 72 GiB together (`SIGNOFF_NEED_GIB`), the peak of 60.5 GiB with a margin, so a swap file of 25 GiB or more beside 47 GiB |
+| Memory and swap | 80 GiB together (`SIGNOFF_NEED_GIB`), the peak of 67.2 GiB with a margin, so a swap file of 33 GiB or more beside 47 GiB |
 | Disk | 8 GB for `build/` after run 21, which built the closed database alone, and the swap file |
 | Time | 10 minutes for the flow and the ECO, about 2 hours for each configuration's whole run (1 h 55 min for the closed one in run 21, 2 h 26 min for the ECO one in run 18), so about 4.5 hours for `make signoff` and the same again for `make signoff-release` |
 
