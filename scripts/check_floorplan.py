@@ -36,7 +36,7 @@ PIN_SIDES = [
 MACRO_ROLES = [('original 0', 'east'), ('bank 0', 'west'), ('bank 1', 'east'),
                ('bank 2', 'west'), ('bank 3', 'east'), ('original 1', 'west')]
 
-ORIENT = {'N': 'R0', 'FN': 'MY', 'S': 'R180', 'FS': 'MX', 'E': 'R90', 'W': 'R270', 'FE': 'MX90', 'FW': 'MY90'}
+ORIENT = {'N': 'R0', 'FN': 'MY', 'S': 'R180', 'FS': 'MX', 'E': 'R270', 'W': 'R90', 'FE': 'MX90', 'FW': 'MY90'}
 
 
 # ----------------------------------------------------------------------------

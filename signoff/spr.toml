@@ -99,6 +99,45 @@ modes  = ["shift"]
 reason = "the tester holds both resets released during shift, and the synchronizer flops are outside the chains"
 
 # ----------------------------------------------------------------------------
+# Faults of the own scripts
+# ----------------------------------------------------------------------------
+
+# Release runs plant each fault in a copy of the project and its build, and
+# the own script must pass on the clean copy and fail on the planted one.
+# The clock report is not listed: a fault that it must catch is a changed
+# clock tree, which needs a new routed database in the copy.
+
+# The floorplan check on a placed layout with bank 2 turned on its side.
+[[fault]]
+name    = "bank_turned"
+build   = "python3 scripts/plant_def_fault.py build/flow/layout/3_place.def --turn 'u_ref_banks.g_bank[2].u_sram.u_macro' R90"
+command = "python3 scripts/check_floorplan.py --def build/flow/layout/3_place.def --floorplan build/flow/layout/2_floorplan.def --setup flow/setup.tcl"
+says    = "stands R90, not upright"
+needs   = ["build/flow/layout/3_place.def", "build/flow/layout/2_floorplan.def"]
+release = true
+
+# The Vt mix on a routed layout whose RVT logic cells all became SLVT.
+[[fault]]
+name    = "slvt_over_ceiling"
+build   = "python3 scripts/plant_def_fault.py build/flow/layout/6_final.def --flavour R SL"
+command = "make --no-print-directory vt-mix VT_DESIGN=build/flow/layout/6_final.def VT_RECOVERY=0"
+says    = "over 35%"
+needs   = ["build/flow/layout/6_final.def"]
+release = true
+
+# The hand-off views' check on views whose typical Liberty view lacks the
+# md_valid pin. The views are built in the copy, and the damaged view is
+# newer than the check, so the command checks again.
+[[fault]]
+name    = "view_pin_missing"
+build   = "make --no-print-directory handoff-views DATABASE=build/flow/layout VIEWS=build/handoff/closed VT_RECOVERY=0 && python3 scripts/drop_view_pin.py build/handoff/closed/spr_func_typ.lib md_valid > build/handoff/typ.lib && mv build/handoff/typ.lib build/handoff/closed/spr_func_typ.lib"
+command = "make --no-print-directory handoff-views DATABASE=build/flow/layout VIEWS=build/handoff/closed VT_RECOVERY=0"
+says    = "md_valid is missing"
+needs   = ["build/flow/layout/6_final.odb", "build/flow/layout/6_final.spef", "build/flow/layout/6_final.gds",
+           "build/flow/layout/6_final.v"]
+release = true
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -2,8 +2,8 @@
 # spr_eco.toml  sign-off configuration of the leakage recovery ECO
 # ============================================================================
 
-# Every table but [files], [frozen] and the goals is that of spr.toml and
-# changes with it.
+# Every table but [files], [frozen], the goals and the faults is that of
+# spr.toml and changes with it.
 
 include = "signoff/spr.limits.toml"
 design  = "design.json"
@@ -120,6 +120,20 @@ scheme = "other"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "the tester holds both resets released during shift, and the synchronizer flops are outside the chains"
+
+# ----------------------------------------------------------------------------
+# Faults of the own scripts
+# ----------------------------------------------------------------------------
+
+# As in spr.toml, on the ECO database: the Vt mix with the RVT floor on a
+# layout whose RVT logic cells all became LVT.
+[[fault]]
+name    = "rvt_under_floor"
+build   = "python3 scripts/plant_def_fault.py build/eco/6_final.def --flavour R L"
+command = "make --no-print-directory vt-mix VT_DESIGN=build/eco/6_final.def VT_RECOVERY=1"
+says    = "under 30%"
+needs   = ["build/eco/6_final.def"]
+release = true
 
 # ----------------------------------------------------------------------------
 # Power
