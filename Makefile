@@ -265,12 +265,14 @@ validate:
 picture: picture-placed picture-routed
 
 picture-placed: place
-	SPR_DEF=$(LAYOUT)/3_place.def SPR_IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture_placed.log 2>&1
+	python3 scripts/unit_colours.py $(LAYOUT)/3_place.def > $(LAYOUT)/colours_placed.txt
+	SPR_DEF=$(LAYOUT)/3_place.def SPR_COLOURS=$(LAYOUT)/colours_placed.txt SPR_IMAGE=runs/placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT)/picture_placed.log 2>&1
 
 picture-routed: route
-	SPR_DEF=$(LAYOUT)/6_final.def SPR_IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl > $(LAYOUT)/picture_routed.log 2>&1
+	python3 scripts/unit_colours.py $(LAYOUT)/6_final.def > $(LAYOUT)/colours_routed.txt
+	SPR_DEF=$(LAYOUT)/6_final.def SPR_COLOURS=$(LAYOUT)/colours_routed.txt SPR_IMAGE=runs/routed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT)/picture_routed.log 2>&1
 
 .PHONY: ci-layout
 

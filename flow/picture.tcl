@@ -16,17 +16,20 @@ read_def $::env(SPR_DEF)
 # Colours by unit
 # ----------------------------------------------------------------------------
 
-# Highlight groups: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 5 dark
-# green, 6 purple. Clock, repair and port buffers stay uncoloured.
-set unit_groups {
-    {^g_engine\\\[0\\\]}  0
-    {^g_engine\\\[1\\\]}  1
-    {^g_engine\\\[2\\\]}  2
-    {^g_engine\\\[3\\\]}  3
-    {^u_passthru}         4
-    {^u_axi_regs}         5
-    {^u_}                 6
+# SPR_COLOURS lists GROUP INSTANCE for every cell with a unit
+# (scripts/unit_colours.py): the cells named after their unit, and the
+# logic between them by its nets. Highlight groups: 0 green, 1 yellow,
+# 2 cyan, 3 magenta (engines 0 to 3), 4 red (pass-through stages), 5 dark
+# green (register file), 6 purple (the other units). Clock tree cells and
+# cells reached only through the clock, scan or wide nets stay uncoloured.
+set colours {}
+set source [open $::env(SPR_COLOURS)]
+while {[gets $source line] >= 0} {
+    lassign [split $line " "] group name
+    lappend colours $group $name
 }
+close $source
+if {![llength $colours]} { error "picture: no colours in $::env(SPR_COLOURS)" }
 
 # ----------------------------------------------------------------------------
 # Drawing
@@ -46,14 +49,8 @@ proc draw_picture {} {
         gui::set_display_controls "Layers/$layer" visible false
     }
 
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        foreach {pattern group} $::unit_groups {
-            if {[regexp $pattern $name]} {
-                gui::highlight_inst $name $group
-                break
-            }
-        }
+    foreach {group name} $::colours {
+        gui::highlight_inst $name $group
     }
 
     save_image -width 700 $::env(SPR_IMAGE)
