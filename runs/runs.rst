@@ -45,6 +45,8 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 20  Sign-off, one job, stopped 158,530                                                                    ``signoff_memory.rst``
 21  Whole sign-off, PASS       158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_memory.rst``
 22  ECO sign-off, PASS         158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_memory.rst``
+23  Closed release run, PASS   158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_release_101.rst``
+24  ECO release run, PASS      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release_101.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -112,6 +114,12 @@ scripts.
 Run 22 is ``make signoff-eco`` in the same clone, whose ECO rebuilt the
 database of run 16. It passed every check with the figures of runs 17
 and 18, and so did the own scripts.
+
+Runs 23 and 24 are one ``make signoff-release`` from a clean clone of
+commit 58507b5: the flow rebuilt both databases, and the whole run of the
+sign-off command with its release bars passed on each, with every figure
+of runs 15 and 18 and every own script passing. They are the release runs
+of release 1.0.1.
 
 2 CI runs
 =========

@@ -54,18 +54,32 @@ script passing, and nothing is open in the pending lists.
   and the limits in `signoff/spr.limits.toml` are locked, and the sign-off
   command's lock check compares both.
 
-**Release 1.0.1** is not marked yet. It changes nothing in the layout: it
-states the machine that a whole sign-off run needs (section Machine),
-makes `make signoff` and `make signoff-release` refuse a machine without
-that memory and swap, and samples the memory of every whole run (record
-`runs/signoff_memory.rst`). At eight jobs a whole run peaks at 60.5 GiB
-(closed) and 67.2 GiB (ECO) of memory and swap together, more than a
-machine of 47 GiB holds without swap. On such a machine with 40 GiB of swap, the two runs of `make
-signoff` from a clean clone (commits 70454d4 and a375c96, which differ in
-records only) ended in `SIGNOFF PASS` on both databases with every own
-script passing, and every recorded figure came out equal to those of 1.0
-(runs 21 and 22). The release runs of both configurations on the stated
-machine are still to be made.
+**Release 1.0.1** is marked by the commit that adds this paragraph, and
+changes nothing in the layout, the design, the flow's results or the
+limits. One `make signoff-release` from a clean clone of commit 58507b5
+on the machine that section Machine states (47.2 GiB, 40 GiB of swap)
+rebuilt both databases and passed the release bars of the sign-off
+command on both, with every recorded figure equal to those of 1.0 and
+every own script passing (runs 23 and 24, record
+`runs/signoff_release_101.rst`, 4 hours in all). The commits after
+58507b5 change the layout pictures, their script and records only. What
+changed from 1.0:
+
+- The machine that a whole sign-off run needs is stated (section
+  Machine), and `make signoff` and `make signoff-release` refuse a machine
+  with less memory and swap than that before they build anything
+  (`make machine-check`). A sampler records the memory of every whole run:
+  the peaks are 60.5 to 63.2 GiB for the closed configuration and 67.2 GiB
+  for the ECO one, in the first ten minutes (`runs/signoff_memory.rst`).
+  The default is eight jobs.
+- The release runs plant faults in the floorplan check, the Vt mix (with
+  and without the RVT floor) and the hand-off view check, which must
+  fail on them (`[[fault]]` in both configurations); the faults check
+  passed in both release runs, where it was not applicable in 1.0.
+- The open items moved to `tb/pending`, beside the testbench that the
+  locked files now hold; the records name release 1.0 by its commit
+  alone and name the run of each clock insertion figure, and every cell of
+  the layout pictures is coloured by its unit.
 
 The layout pictures (`make picture`, `runs/placed.png` and
 `runs/routed.png`) come from the closed layout of run 15, which the ECO
@@ -112,9 +126,9 @@ figures rest on the typical-only SRAM timing views and are estimates.
 
 ## Open
 
-- Release 1.0.1 is not marked. The release runs of both configurations
-  on the stated machine are still to be made (`runs/signoff_memory.rst`,
-  section 7).
+- The clock report is not among the faults that the release runs plant;
+  it was seen to fail once by hand on constraints that put `axi_clk` 40 ps
+  late (`runs/signoff_release_101.rst`, section 4).
 - Whether one job of the sign-off command fits 47 GiB without swap is not
   known. Run 20 held up to 44.2 GiB and was stopped after nine checks,
   because a whole run at one job would take most of a day.
@@ -183,14 +197,15 @@ the project's kind has, which is 15 cores and 47 GiB without swap. The
 command's own process holds up to 37 GiB, and the readers of the RTL
 proof and the mutants check take 10 to 15 GiB each. The machine that
 `make signoff` and `make signoff-release` need is listed below, as
-measured in runs 21 and 22 (`runs/signoff_memory.rst`).
+measured in runs 21 to 24 (`runs/signoff_memory.rst`,
+`runs/signoff_release_101.rst`).
 
 | Resource | Need |
 |---|---|
 | Cores | 8 jobs of the sign-off command (`SIGNOFF_JOBS`), 8 threads of the flow (`THREADS`) |
 | Memory and swap | 80 GiB together (`SIGNOFF_NEED_GIB`), the peak of 67.2 GiB with a margin, so a swap file of 33 GiB or more beside 47 GiB |
 | Disk | 8 GB for `build/` after run 21, which built the closed database alone, and the swap file |
-| Time | 10 minutes for the flow and the ECO, about 2 hours for each configuration's whole run (1 h 55 min for the closed one in run 21, 2 h 26 min for the ECO one in run 18), so about 4.5 hours for `make signoff` and the same again for `make signoff-release` |
+| Time | 6 to 10 minutes for the flow and the ECO, about 2 hours for each configuration's whole run (1 h 53 min to 2 h 26 min in runs 18 to 24), so about 4 to 4.5 hours for `make signoff` and the same again for `make signoff-release` (4 h 0 min in runs 23 and 24) |
 
 Both targets check the memory and swap first and refuse to start below
 the need, because a run that the kernel ends for memory gives no verdict.
