@@ -20,7 +20,7 @@ Both databases are signed off by the sign-off command: the closed one by
 the whole run 15 and again by run 19 with the command's release bars, the
 ECO one by the whole run 18 with the release bars
 (``runs/signoff_closed.rst``, ``runs/signoff_release.rst``). Release 1.0
-is commit 8eedffa. Release 1.0.1 changes nothing that these notes give:
+is commit 8eedffa. Release 1.0.1 (commit 209656d) changes nothing that these notes give:
 its release runs 23 and 24 rebuilt both databases from a clean clone and
 passed with the same figures (``runs/signoff_release_101.rst``).
 

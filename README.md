@@ -54,7 +54,7 @@ script passing, and nothing is open in the pending lists.
   and the limits in `signoff/spr.limits.toml` are locked, and the sign-off
   command's lock check compares both.
 
-**Release 1.0.1** is marked by the commit that adds this paragraph, and
+**Release 1.0.1** is commit 209656d, which marks it here, and
 changes nothing in the layout, the design, the flow's results or the
 limits. One `make signoff-release` from a clean clone of commit 58507b5
 on the machine that section Machine states (47.2 GiB, 40 GiB of swap)
