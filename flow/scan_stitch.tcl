@@ -47,9 +47,16 @@ foreach inst [$block getInsts] {
 # Chains by location
 # ----------------------------------------------------------------------------
 
-# The clk flops are cut into 16 bands by height and each band runs west to
-# east, from its scan_in on the west edge to its scan_out on the east edge.
-# The last chain starts with the axi_clk flops of the west strip.
+# Flops behind one clock gate hang on one leaf of the clock tree, so a hop
+# between two of them sees almost no skew. A hop between leaves needed a
+# hold buffer about a third of the time (runs/area_recovery.rst), so each
+# gate's flops are kept together: every flop carries the centroid of its
+# gate's flops, and an ungated flop its own place. The clk flops are cut
+# into 16 bands by that centroid's height, and each band runs west to east
+# by the centroid's x, a gate's flops by their own x, from its scan_in on
+# the west edge to its scan_out on the east edge. A gate that a band's edge
+# cuts gives its flops to both bands. The last chain starts with the
+# axi_clk flops of the west strip.
 set total   [expr {[llength $core_flops] + [llength $axi_flops]}]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -60,21 +67,116 @@ if {[lindex $lengths $last] < [llength $axi_flops]} {
     error "scan stitch: [llength $axi_flops] axi_clk flops exceed one chain"
 }
 
-set by_height [lsort -integer -index 1 $core_flops]
+set scan_group_radius_um 25.0
+
+# The clock gate before a flop, or the flop itself where none is
+proc leaf_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [$inst getName]
+}
+
+proc by_leaf {flops} {
+    set sums [dict create]
+    foreach entry $flops {
+        lassign $entry x y inst
+        set leaf [leaf_of $inst]
+        dict lappend sums $leaf $x $y
+    }
+    set centroid [dict create]
+    dict for {leaf values} $sums {
+        set sx 0
+        set sy 0
+        foreach {x y} $values {
+            incr sx $x
+            incr sy $y
+        }
+        set n [expr {[llength $values] / 2}]
+        dict set centroid $leaf [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    # A flop far from the rest of its gate's flops goes on its own, so that
+    # the chain does not run out to it and back.
+    set radius [expr {$::scan_group_radius_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed {}
+    foreach entry $flops {
+        lassign $entry x y inst
+        set leaf [leaf_of $inst]
+        lassign [dict get $centroid $leaf] cx cy
+        if {abs($x - $cx) + abs($y - $cy) > $radius} {
+            set leaf [$inst getName]
+            set cx $x
+            set cy $y
+        }
+        lappend keyed [list $cx $cy $leaf $x $y $inst]
+    }
+    return $keyed
+}
+
+# Within each run of one gate's flops, the chain goes on to the nearest
+# flop of the gate that it has not visited yet, from where it stands.
+proc walk_groups {sorted} {
+    set walked {}
+    set here ""
+    set count [llength $sorted]
+    for {set i 0} {$i < $count} {} {
+        set leaf [lindex $sorted $i 2]
+        set j $i
+        while {$j < $count && [lindex $sorted $j 2] eq $leaf} { incr j }
+        set group [lrange $sorted $i [expr {$j - 1}]]
+        set i $j
+        if {$here eq ""} { set here [lrange [lindex $group 0] 3 4] }
+        while {[llength $group]} {
+            set best 0
+            set best_distance ""
+            set k 0
+            foreach entry $group {
+                set distance [expr {abs([lindex $entry 3] - [lindex $here 0]) + abs([lindex $entry 4] - [lindex $here 1])}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+                incr k
+            }
+            set entry [lindex $group $best]
+            lappend walked $entry
+            set here [lrange $entry 3 4]
+            set group [lreplace $group $best $best]
+        }
+    }
+    return $walked
+}
+
+# Height first, then west to east by the gate's centroid, the gate's name
+# and the flop's own x (lsort is stable, so the last key sorts first)
+set by_height [lsort -integer -index 1 [by_leaf $core_flops]]
 set start 0
 set members {}
+set gated_hops 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set count [lindex $lengths $chain]
     set order {}
     if {$chain == $last} {
         set count [expr {$count - [llength $axi_flops]}]
-        set order [lmap entry [lsort -integer -index 1 $axi_flops] { lindex $entry 2 }]
+        set axi_keyed [by_leaf $axi_flops]
+        set sorted [lsort -integer -index 1 [lsort -dictionary -index 2 [lsort -integer -index 4 $axi_keyed]]]
+        set order [lmap entry $sorted { lindex $entry 5 }]
     }
     set band [lrange $by_height $start [expr {$start + $count - 1}]]
     incr start $count
-    lappend order {*}[lmap entry [lsort -integer -index 0 $band] { lindex $entry 2 }]
+    set sorted [walk_groups [lsort -integer -index 0 [lsort -dictionary -index 2 [lsort -integer -index 3 $band]]]]
+    set previous ""
+    foreach entry $sorted {
+        if {[lindex $entry 2] eq $previous} { incr gated_hops }
+        set previous [lindex $entry 2]
+    }
+    lappend order {*}[lmap entry $sorted { lindex $entry 5 }]
     lappend members $order
 }
+puts "scan stitch: $gated_hops hops between flops of one clock leaf"
 
 # ----------------------------------------------------------------------------
 # Wiring
