@@ -160,7 +160,7 @@ estimate_parasitics -placement
 # floorplan document, section on clocks).
 set hold_margin 18
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_connect

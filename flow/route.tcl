@@ -21,7 +21,11 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -guide_file $build_dir/5_route.guide -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 0
+# The routes leave a few endpoints a few ps short. A full setup repair
+# resized some 24,800 cells for two endpoints 5 ps short (+0.5% of cell
+# area, runs/area_recovery.rst), so the repair here changes a few cells at
+# a time.
+repair_timing -setup -setup_margin 0 -few_cells
 
 # The scan_en tree is held by case analysis in both modes, and the timer
 # then takes its slews as those of a constant. Sign-off judges them as
@@ -32,7 +36,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold is repaired at both corners to the same margin as behind the tree.
 set hold_margin 18
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

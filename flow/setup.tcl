@@ -61,6 +61,19 @@ set_dont_use {
     ICGx2p67DC_* ICGx4DC_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 }
 
+# Hold repair alone may use the kit's RVT delay cells. At FF an HB4xp67
+# gives about 36 ps for the area of a BUFx4, and a BUFx2 15 ps for 0.073
+# um2, so a delay cell mends a hold miss with about 1.7 times the delay
+# for its area (runs/area_recovery.rst). Every other repair keeps them
+# barred.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
+
 set tap_cell  TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 
