@@ -214,6 +214,12 @@ Worst hold of all (runs 13, 14)                 +5.2 ps     +6.2 ps
 =============================================== =========== ===========
 
 The margin cost 6,082 hold buffers, about 4% of the cells and 460 um2.
+From release 1.1, hold repair may use the kit's RVT delay cells
+(``HB1xp67`` to ``HB4xp67``), which give about 1.7 times the delay of a
+``BUFx2`` for their area; every other repair keeps them barred. With the
+chain order of section 7, the routed layout of run 35 holds 4,475 hold
+buffers (305.7 um2) at the same margin, against 13,959 (1,098.6 um2) in
+release 1.0.
 The six endpoints still under 10 ps at FF all start at a port or in the
 other clock. The worst, +6.2 ps, runs from the chain 15 lockup latch on
 ``axi_clk`` to the first ``clk`` flop of that chain, and it already
@@ -225,9 +231,16 @@ timing from the block's Liberty views.
 ======
 
 The flip-flops are swapped to ``SDFHx1`` after the floorplan and stitched
-by location after the first global placement into 16 chains of 2,244 or
-2,245 flops. Each flop inverts, since ``SDFHx1`` has only an inverted
-output. Chain 15 starts with the 128 ``axi_clk`` flops, then a lockup
+by location after the first global placement into 16 chains of 2,246 or
+2,247 flops. Each flop inverts, since ``SDFHx1`` has only an inverted
+output. From release 1.1 the chains keep the flops of each clock gate
+together: a flop takes the centroid of its gate's flops as its place
+(unless it lies over 25 um from it), the 16 bands of height and the order
+west to east go by that place, and within a gate the chain walks to the
+nearest flop not yet visited. Most hops then join two flops on one leaf
+of the clock tree, which seldom need a hold buffer: in run 35, 29,226 of
+the 35,934 hops, against 6,728 in release 1.0, and 2,099 hold buffers on
+scan hops against 9,637 (``runs/area_recovery.rst``). Chain 15 starts with the 128 ``axi_clk`` flops, then a lockup
 latch (``DLLx1``), then ``clk`` flops, so ``scan_in[15]`` is timed to
 ``axi_clk``. The four reset synchronizer flops have no scan, because ASAP7
 has no scan flop with an asynchronous reset.
