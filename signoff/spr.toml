@@ -20,6 +20,17 @@ def   = "$layout"
 gds   = "build/flow/layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1 takes out weight that serves no function, at its cause
+# (runs/area_recovery.rst). Cell area at most 25,440 um2, 4% under release
+# 1.0's 26,503.2 um2.
+[[goal]]
+figure = "cell_area_um2"
+max    = 25440
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -104,8 +115,6 @@ reason = "the tester holds both resets released during shift, and the synchroniz
 
 # Release runs plant each fault in a copy of the project and its build, and
 # the own script must pass on the clean copy and fail on the planted one.
-# The clock report is not listed: a fault that it must catch is a changed
-# clock tree, which needs a new routed database in the copy.
 
 # The floorplan check on a placed layout with bank 2 turned on its side.
 [[fault]]
@@ -135,6 +144,16 @@ command = "make --no-print-directory handoff-views DATABASE=build/flow/layout VI
 says    = "md_valid is missing"
 needs   = ["build/flow/layout/6_final.odb", "build/flow/layout/6_final.spef", "build/flow/layout/6_final.gds",
            "build/flow/layout/6_final.v"]
+release = true
+
+# The clock report on constraints that put axi_clk 40 ps behind its tree,
+# as an axi_clk tree 40 ps later than clk's would.
+[[fault]]
+name    = "axi_clk_late"
+build   = "echo 'set_clock_latency -source 40 [get_clocks axi_clk]' >> constraints/func.sdc"
+command = "make --no-print-directory clock-report CLOCK_DESIGN=build/flow/layout/6_final.odb"
+says    = "axi_clk lies"
+needs   = ["build/flow/layout/6_final.odb"]
 release = true
 
 # ----------------------------------------------------------------------------

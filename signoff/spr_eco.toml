@@ -33,14 +33,31 @@ clock tree cell changes, and no wire or via changes on any layer"""
 # Leakage
 # ----------------------------------------------------------------------------
 
-# Leakage at TT with the SRAMs. On the closed layout of run 15 the ECO's
-# trial took it from 1.106 to 1.068 mW by the flow's own count (the
-# sign-off command read 1.103 mW on the closed layout), and 0.902 mW of
+# Leakage at TT with the SRAMs. On the closed layout of run 35, the flow of
+# release 1.1, the ECO's trial took it from 1.066 to 1.036 mW by the flow's
+# own count (1.106 to 1.068 mW on release 1.0's layout), and 0.902 mW of
 # that is the SRAMs' typical views, which no swap reaches. The bound leaves
-# 0.002 mW over the trial.
+# 0.002 mW over the trial (runs/area_recovery.rst).
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.07
+max    = 1.038
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1 takes out weight that serves no function, at its cause
+# (runs/area_recovery.rst). Cell area at most 25,440 um2, 4% under release
+# 1.0's 26,503.2 um2.
+[[goal]]
+figure = "cell_area_um2"
+max    = 25440
+
+# Power at TT on the workload at most 136.7 mW, 2% under release 1.0's
+# 139.446 mW on this database.
+[[goal]]
+figure = "power_mw"
+max    = 136.7
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -133,6 +150,16 @@ build   = "python3 scripts/plant_def_fault.py build/eco/6_final.def --flavour R 
 command = "make --no-print-directory vt-mix VT_DESIGN=build/eco/6_final.def VT_RECOVERY=1"
 says    = "under 30%"
 needs   = ["build/eco/6_final.def"]
+release = true
+
+# The clock report on constraints that put axi_clk 40 ps behind its tree,
+# as an axi_clk tree 40 ps later than clk's would.
+[[fault]]
+name    = "axi_clk_late"
+build   = "echo 'set_clock_latency -source 40 [get_clocks axi_clk]' >> constraints/func.sdc"
+command = "make --no-print-directory clock-report CLOCK_DESIGN=build/eco/6_final.odb"
+says    = "axi_clk lies"
+needs   = ["build/eco/6_final.odb"]
 release = true
 
 # ----------------------------------------------------------------------------
