@@ -47,6 +47,18 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 22  ECO sign-off, PASS         158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_memory.rst``
 23  Closed release run, PASS   158,530     +9.6       0            +6.2   none         0     35,632       ``signoff_release_101.rst``
 24  ECO release run, PASS      158,530     +10.2      0            +6.2   none         0     35,632       ``signoff_release_101.rst``
+25  Routed, chains by gate     151,492     +12.2      0            +16.1  none         0     35,281       ``area_recovery.rst``
+26  Routed, hold delay cells   149,520     +17.1      0            +16.4  none         0     35,059       ``area_recovery.rst``
+27  Routed, few-cell repair    149,194     +5.4       0            +16.8  none         0     34,871       ``area_recovery.rst``
+28  Clock trees, gates 10 um   150,791                                                       34,924       ``area_recovery.rst``
+29  Clock trees, gates 25 um   148,796                                                       34,848       ``area_recovery.rst``
+30  Routed, gate order         149,268     +4.0       0            +13.9  none         0     34,816       ``area_recovery.rst``
+31  Routed, polarity, all      146,821     +5.8       0            +9.4   none         0     34,837       ``area_recovery.rst``
+32  Routed, polarity, pairs    147,329     +3.4       0            +12.6  none         0     34,826       ``area_recovery.rst``
+33  Clock trees, no TD buffers 148,684                                                       34,754       ``area_recovery.rst``
+34  Routed, synthesis high     148,248     +6.5       0            +10.9  none         0     34,808       ``area_recovery.rst``
+35  Routed, ECO, flow of 1.1   149,268     +4.0       0            +13.9  none         0     34,816       ``area_recovery.rst``
+36  ECO partial run, power     149,268     +10.4      0            +12.5  none         0     34,816       ``area_recovery.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
@@ -120,6 +132,14 @@ commit 58507b5: the flow rebuilt both databases, and the whole run of the
 sign-off command with its release bars passed on each, with every figure
 of runs 15 and 18 and every own script passing. They are the release runs
 of release 1.0.1.
+
+Runs 25 to 35 are the trials of the area and power recovery of release
+1.1, each a flow build of the closed database from the netlist of release
+1.0; their setup and hold are the flow's own figures, and the trials that
+stopped at the clock trees have none. Run 35 is the flow of release 1.1,
+with the leakage ECO on it. Run 36 is the sign-off command's power, slack,
+electrical and goals checks on run 35's ECO database, whose setup and
+hold are the command's own.
 
 2 CI runs
 =========

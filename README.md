@@ -25,6 +25,23 @@ the seven SRAMs are grey. Of the wiring only the clock trees are drawn.*
 
 ## Status
 
+**Release 1.1** (area and power recovery) is in progress and not marked.
+The flow at this commit is the flow of release 1.1, so `make route`,
+`make eco` and `make signoff` build its layout, not release 1.0's: the
+scan chains keep each clock gate's flops together, and hold repair may use
+the kit's delay cells. On the same netlist, outline, pins, macro places and
+power grid, its routed layout (run 35) has 149,268 cells and 25,686.7 um2
+of cell area against 158,530 and 26,503.2 um2, 4,475 hold buffers against
+13,959, and 1.1% less wire (record `runs/area_recovery.rst`). The
+sign-off command's power, slack and electrical checks on its ECO database
+(run 36) gave 136.65 mW at TT on the workload against 139.45 mW, which
+meets the release's power goal of 136.7 mW, leakage 1.033 mW, setup
++10.4 ps at SS and hold +12.5 ps at FF, with no slew or load over its
+limit. No whole sign-off run has been made on it, and its area misses the
+release's goal of 25,440 um2 (section Open). Every figure in the table below is release
+1.0's. Releases 1.0 and 1.0.1 rebuild from their commits (section
+Building and testing).
+
 **Release 1.0** is commit 8eedffa. Both databases are signed
 off, each by a whole run of the sign-off command with its release bars
 (runs 18 and 19, record `runs/signoff_release.rst`), with every own
@@ -126,9 +143,25 @@ figures rest on the typical-only SRAM timing views and are estimates.
 
 ## Open
 
-- The clock report is not among the faults that the release runs plant;
-  it was seen to fail once by hand on constraints that put `axi_clk` 40 ps
-  late (`runs/signoff_release_101.rst`, section 4).
+- Release 1.1 has no whole sign-off run, no release runs and no rebuilt
+  hand-off views yet; its figures are the flow's own and, for power,
+  slack and electrical limits, those of one partial run of the sign-off
+  command (`runs/area_recovery.rst`).
+- The cell area goal of release 1.1, 25,440 um2, is missed: the best
+  routed layout (run 35) has 25,686.7 um2, 1.0% over, after three further
+  attempts that served the design (register polarity, synthesis effort,
+  placement buffering) gained nothing after routing. The rest of the area
+  is registers (51%, all scan flops), clock gates and the logic of the
+  row windows, which only an RTL change would reach. The goal is not yet
+  listed in `tb/pending`: CI judges it on the placed layout, where it
+  holds (24,964 um2), and the sign-off command fails a pending row under
+  which nothing fails, so the row needs a configuration that CI does not
+  share.
+- The release runs of 1.0.1 planted no fault in the clock report. It was
+  seen to fail once by hand on constraints that put `axi_clk` 40 ps late
+  (`runs/signoff_release_101.rst`, section 4), and both configurations
+  now plant that fault (`axi_clk_late`), which a trial of the faults check
+  caught.
 - Whether one job of the sign-off command fits 47 GiB without swap is not
   known. Run 20 held up to 44.2 GiB and was stopped after nine checks,
   because a whole run at one job would take most of a day.
@@ -189,6 +222,19 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff-release` | The same with the sign-off command's release bars, once the figures of both configurations stand in `runs/signoff.csv` |
 
 CI runs `.ci/run`, which calls `make ci`.
+
+A release is rebuilt from its commit in a clean clone, with `build/` empty
+(or a link to an empty folder): `git checkout 209656d` for release 1.0.1
+or `git checkout 8eedffa` for release 1.0, then `make gds eco` for both
+databases, or `make signoff` for the whole sign-off. Releases 1.0 and
+1.0.1 share the flow and build the same layout: runs 20 to 24 rebuilt it
+from commits 16c82ae, 70454d4, a375c96 and 58507b5 with a DEF equal byte
+for byte to that of run 15. The locked files that the sign-off command's
+lock check compares against now hold the testbench and its pending list,
+while release 1.0 keeps its open items in `signoff/pending`, so a whole
+sign-off run of a release 1.0 checkout is expected to stop at the lock
+check (not tried here); its databases rebuild as before. Release 1.0.1
+passed it in runs 23 and 24.
 
 ## Machine
 
