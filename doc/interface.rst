@@ -15,51 +15,51 @@ or a ready. No path runs from an input port to an output port.
 
 The ports of ``spr`` are listed below, by interface.
 
-===================== ===== ===== ========== ======================================
-Port                  Dir   Width Clock      Function
-===================== ===== ===== ========== ======================================
-``clk``               in    1                Core clock, 889 ps
-``rst_n``             in    1     async      Reset of the ``clk`` domain, active low
-``axi_clk``           in    1                AXI4-Lite clock, ``clk`` / 2
-``axi_rst_n``         in    1     async      Reset of the ``axi_clk`` domain
-``is_valid``          in    1     ``clk``    Unit descriptor valid
-``is_ready``          out   1     ``clk``    Unit descriptor ready
-``is_data``           in    64    ``clk``    Unit descriptor (2.1)
-``org_valid``         in    1     ``clk``    Original row valid
-``org_ready``         out   1     ``clk``    Original row ready
-``org_data``          in    128   ``clk``    One 16-sample row (2.2)
-``ref_req_valid``     out   1     ``clk``    Reference block request valid
-``ref_req_ready``     in    1     ``clk``    Reference block request ready
-``ref_req_data``      out   48    ``clk``    Block request (2.3)
-``ref_rsp_valid``     in    1     ``clk``    Reference beat valid
-``ref_rsp_ready``     out   1     ``clk``    Reference beat ready
-``ref_rsp_data``      in    128   ``clk``    Two rows of eight samples (2.3)
-``md_valid``          out   1     ``clk``    Result valid
-``md_ready``          in    1     ``clk``    Result ready
-``md_data``           out   64    ``clk``    Result (2.4)
-``pt_in_data``        in    264   ``clk``    Reconstructed-pixel bus in
-``pt_out_data``       out   264   ``clk``    Reconstructed-pixel bus out
-``s_axi_awvalid``     in    1     ``axi_clk`` Write address valid
-``s_axi_awready``     out   1     ``axi_clk`` Write address ready
-``s_axi_awaddr``      in    12    ``axi_clk`` Write address
-``s_axi_wvalid``      in    1     ``axi_clk`` Write data valid
-``s_axi_wready``      out   1     ``axi_clk`` Write data ready
-``s_axi_wdata``       in    32    ``axi_clk`` Write data
-``s_axi_wstrb``       in    4     ``axi_clk`` Write byte strobes
-``s_axi_bvalid``      out   1     ``axi_clk`` Write response valid
-``s_axi_bready``      in    1     ``axi_clk`` Write response ready
-``s_axi_bresp``       out   2     ``axi_clk`` Write response
-``s_axi_arvalid``     in    1     ``axi_clk`` Read address valid
-``s_axi_arready``     out   1     ``axi_clk`` Read address ready
-``s_axi_araddr``      in    12    ``axi_clk`` Read address
-``s_axi_rvalid``      out   1     ``axi_clk`` Read data valid
-``s_axi_rready``      in    1     ``axi_clk`` Read data ready
-``s_axi_rdata``       out   32    ``axi_clk`` Read data
-``s_axi_rresp``       out   2     ``axi_clk`` Read response
-``scan_en``           in    1     both       Scan shift enable
-``scan_in``           in    16    both       Scan chain inputs
-``scan_out``          out   16    both       Scan chain outputs
-===================== ===== ===== ========== ======================================
+===================== ===== ===== =========== ======================================
+Port                  Dir   Width Clock       Function
+===================== ===== ===== =========== ======================================
+``clk``               in    1                 Core clock, 889 ps
+``rst_n``             in    1     async       Reset of the ``clk`` domain, active low
+``axi_clk``           in    1                 AXI4-Lite clock, ``clk`` / 2
+``axi_rst_n``         in    1     async       Reset of the ``axi_clk`` domain
+``is_valid``          in    1     ``clk``     Unit descriptor valid
+``is_ready``          out   1     ``clk``     Unit descriptor ready
+``is_data``           in    64    ``clk``     Unit descriptor (2.1)
+``org_valid``         in    1     ``clk``     Original row valid
+``org_ready``         out   1     ``clk``     Original row ready
+``org_data``          in    128   ``clk``     One 16-sample row (2.2)
+``ref_req_valid``     out   1     ``clk``     Reference block request valid
+``ref_req_ready``     in    1     ``clk``     Reference block request ready
+``ref_req_data``      out   48    ``clk``     Block request (2.3)
+``ref_rsp_valid``     in    1     ``clk``     Reference beat valid
+``ref_rsp_ready``     out   1     ``clk``     Reference beat ready
+``ref_rsp_data``      in    128   ``clk``     Two rows of eight samples (2.3)
+``md_valid``          out   1     ``clk``     Result valid
+``md_ready``          in    1     ``clk``     Result ready
+``md_data``           out   64    ``clk``     Result (2.4)
+``pt_in_data``        in    264   ``clk``     Reconstructed-pixel bus in
+``pt_out_data``       out   264   ``clk``     Reconstructed-pixel bus out
+``s_axi_awvalid``     in    1     ``axi_clk``  Write address valid
+``s_axi_awready``     out   1     ``axi_clk``  Write address ready
+``s_axi_awaddr``      in    12    ``axi_clk``  Write address
+``s_axi_wvalid``      in    1     ``axi_clk``  Write data valid
+``s_axi_wready``      out   1     ``axi_clk``  Write data ready
+``s_axi_wdata``       in    32    ``axi_clk``  Write data
+``s_axi_wstrb``       in    4     ``axi_clk``  Write byte strobes
+``s_axi_bvalid``      out   1     ``axi_clk``  Write response valid
+``s_axi_bready``      in    1     ``axi_clk``  Write response ready
+``s_axi_bresp``       out   2     ``axi_clk``  Write response
+``s_axi_arvalid``     in    1     ``axi_clk``  Read address valid
+``s_axi_arready``     out   1     ``axi_clk``  Read address ready
+``s_axi_araddr``      in    12    ``axi_clk``  Read address
+``s_axi_rvalid``      out   1     ``axi_clk``  Read data valid
+``s_axi_rready``      in    1     ``axi_clk``  Read data ready
+``s_axi_rdata``       out   32    ``axi_clk``  Read data
+``s_axi_rresp``       out   2     ``axi_clk``  Read response
+``scan_en``           in    1     both        Scan shift enable
+``scan_in``           in    16    both        Scan chain inputs
+``scan_out``          out   16    both        Scan chain outputs
+===================== ===== ===== =========== ======================================
 
 The ``s_axi`` ports carry no AxPROT, since the block has no protection
 levels. A transfer on a valid/ready link happens at a rising edge of its

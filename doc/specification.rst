@@ -97,14 +97,14 @@ is exact (39 bits), and the cost fits in 23 bits.
 
 Seventeen candidates are scored for each unit, in this order:
 
-==================== =======================================================
-Candidates            Offsets (dx, dy), quarter samples
-==================== =======================================================
-0                     (0, 0)
-1 to 8 (half-pel)     (-2,-2) (0,-2) (2,-2) (-2,0) (2,0) (-2,2) (0,2) (2,2)
-9 to 16 (quarter-pel) best of 0 to 8, plus (-1,-1) (0,-1) (1,-1) (-1,0)
-                      (1,0) (-1,1) (0,1) (1,1)
-==================== =======================================================
+===================== =======================================================
+Candidates             Offsets (dx, dy), quarter samples
+===================== =======================================================
+0                      (0, 0)
+1 to 8 (half-pel)      (-2,-2) (0,-2) (2,-2) (-2,0) (2,0) (-2,2) (0,2) (2,2)
+9 to 16 (quarter-pel)  best of 0 to 8, plus (-1,-1) (0,-1) (1,-1) (-1,0)
+                       (1,0) (-1,1) (0,1) (1,1)
+===================== =======================================================
 
 A candidate replaces the best so far only when its cost is strictly lower, so
 ties go to the earlier candidate. The result is the best of all 17.
@@ -333,9 +333,9 @@ macro are held low while ``scan_en`` is high.
 
 The memories and their contents are listed below.
 
-==================== ===== =============================================
+===================== ===== =============================================
 Macro                 Count Contents and word
-==================== ===== =============================================
+===================== ===== =============================================
 Reference banks       4     16 footprints of 4x4 blocks of 8x8 samples;
 B0 to B3 (256x128)          a word is two rows of eight samples of one
                             block
@@ -343,7 +343,7 @@ Original buffers      2     Eight units per engine, two engines per macro;
 O0, O1 (256x128)            a word is one 16-sample row of a unit
 Above line A          1     480 final vectors of 32 bits, two a word
 (256x64)
-==================== ===== =============================================
+===================== ===== =============================================
 
 5.1 Reference window
 --------------------
