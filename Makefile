@@ -18,7 +18,7 @@ ECO       := build/eco
 export SPR_RTL := $(RTL)
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place cts route gds ir handoff equiv early check-floorplan layout-figures picture \
+.PHONY: all ci synth floorplan place cts route gds ir handoff equiv early check-floorplan layout-figures picture area-breakdown \
         picture-placed picture-routed bench signoff validate versions clean-flow
 
 all: place
@@ -261,6 +261,14 @@ bench-goals: place
 
 validate:
 	signoff validate $(CONFIG)
+
+# Cells, area and power of the netlist and the routed layout by cause
+# (runs/area_recovery.rst). POWER may name the power/instances.tsv of a
+# sign-off run on the same layout, and BREAKDOWN_DEF another routed DEF.
+BREAKDOWN_DEF ?= $(LAYOUT)/6_final.def
+
+area-breakdown: route
+	python3 scripts/area_breakdown.py --verilog $(SYNTH)/spr.v --def $(BREAKDOWN_DEF) $(if $(POWER),--power $(POWER))
 
 picture: picture-placed picture-routed
 

@@ -217,6 +217,7 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make route` | Synthesis to routed layout, each stage rerun only when its inputs change |
 | `make ir` | The flow's own static drop estimate of the routed layout, under the bumps of the sign-off configuration |
 | `make eco` | The leakage-recovery ECO on the closed database, in `build/eco` |
+| `make area-breakdown` | Cells, area and, with `POWER=` a sign-off run's `power/instances.tsv`, power of the netlist and the routed layout by cause, with the hold buffers by the class of path that they mend |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and Vt mix of both databases, checked against the routed block |
 | `make signoff` | After a check of the machine's memory and swap (section Machine), both databases to GDS, the whole sign-off run on each with its memory sampled, and the project's own checks |
 | `make signoff-release` | The same with the sign-off command's release bars, once the figures of both configurations stand in `runs/signoff.csv` |
