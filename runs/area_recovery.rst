@@ -286,3 +286,49 @@ The goals of release 1.1 stand in ``signoff/spr.toml`` and
 - ``leakage_power_mw`` of the leakage ECO at most 1.038 mW, set from the
   ECO's trial on run 35's closed database (1.066 to 1.036 mW by the flow's
   count) with 0.002 mW over it, as in release 1.0: run 36 read 1.0328 mW.
+
+6 Causes found after run 36, not yet tried
+==========================================
+
+Run 38 rebuilt the flow of run 35 from commit 1f3f8c5 (THREADS=8, both
+databases, 5 minutes 26 seconds). ``make area-breakdown`` gave the same
+routed figures as run 35 to the digit (149,268 cells, 25,686.7 um2, 4,475
+hold buffers). Three causes of area that the flow adds after synthesis
+were then read from that layout; none has yet been changed or judged at
+placement or after the tree.
+
+- **The scan enable tree.** Of the 9,238 repair buffers and inverters
+  (686.0 um2), 1,615 (159.4 um2) form the tree behind the port buffer of
+  ``scan_en``, which drives the 35,954 scan enable pins (749 ``BUFx5``,
+  267 ``BUFx3``, 79 ``BUFx8``, 242 ``INVx2``, 191 ``INVx4`` and others).
+  The other 7,623 repair cells sit behind 3,760 drivers, at most 67 behind
+  one. Read by a script of the layout tool that follows each repair cell
+  back through other repair cells to the cell or port that drives them;
+  the script was not committed.
+- **Clock gates sized up by the tree builder.** All 4,060 clock gates
+  are ``ICGx1`` in RVT after placement; after the tree only 12 are, and
+  the rest are ``ICGx2`` to ``ICGx5``, most in LVT or SLVT (the DEFs of
+  ``3_place`` and ``4_cts``). This adds 119.9 um2 (1,065.5 to 1,185.4) and
+  puts the clock gates among the leakiest cells. The tree builder aims at
+  a slew of 42.0 ps at the register clock pins (its message LPN-0154, from
+  the libraries' default), while the sign-off command's clock check of the
+  same layout (run 39, ``--only clocks``, four jobs) reads a worst
+  clock-pin slew at TT of 30.5 ps against the limit of 60 ps, with port
+  skew 11.0 ps at SS against 44.5 ps. A higher slew aim for the tree
+  (``-max_slew``) is the next trial: it would also spare clock tree
+  buffers (1,406, 304.7 um2) and clock power, and it must be judged for
+  setup (run 35 kept 4.0 ps at SS) and for hold.
+- **Hold margin by class of path.** Run 35's 4,475 hold buffers split into
+  scan hops 2,099 (125.6 um2), port paths 1,374 (103.8 um2) and paths
+  within ``clk`` 845 (65.8 um2). The 18 ps margin of section 6.1 of the
+  floorplan document was set for register-to-register paths within
+  ``clk``; whether scan hops and port paths need all of it has not been
+  examined.
+
+Together these hold about 400 um2 of cells that the flow adds for reasons
+other than function; the goal needs 246.7 um2 of it.
+
+Run 37, the whole sign-off run of the ECO database of run 35 from a clean
+clone of commit 28dd59a, was ended by a stop of the machine; its log and
+its verdict were lost, so no figure of it is used here, and it is no
+sign-off.

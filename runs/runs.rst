@@ -59,7 +59,15 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 34  Routed, synthesis high     148,248     +6.5       0            +10.9  none         0     34,808       ``area_recovery.rst``
 35  Routed, ECO, flow of 1.1   149,268     +4.0       0            +13.9  none         0     34,816       ``area_recovery.rst``
 36  ECO partial run, power     149,268     +10.4      0            +12.5  none         0     34,816       ``area_recovery.rst``
+37  ECO sign-off, cut off      149,268                                                       34,816       ``area_recovery.rst``
+38  Routed, ECO, rebuilt       149,268     +4.0       0            +13.9  none         0     34,816       ``area_recovery.rst``
+39  Clocks check of run 38     149,268                                                       34,816       ``area_recovery.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
+
+Run 37, the whole sign-off run of the ECO database from a clean clone of
+commit 28dd59a, was ended by a stop of the machine after at least 21
+checks had passed; its log and verdict were lost with the machine, and it
+is no sign-off. It must be run again.
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
 cells and 35,815 registers in run 3, and 134,035 cells and 35,923

@@ -152,11 +152,21 @@ figures rest on the typical-only SRAM timing views and are estimates.
   attempts that served the design (register polarity, synthesis effort,
   placement buffering) gained nothing after routing. The rest of the area
   is registers (51%, all scan flops), clock gates and the logic of the
-  row windows, which only an RTL change would reach. The goal is not yet
-  listed in `tb/pending`: CI judges it on the placed layout, where it
-  holds (24,964 um2), and the sign-off command fails a pending row under
-  which nothing fails, so the row needs a configuration that CI does not
-  share.
+  row windows, which only an RTL change would reach. The goal is listed
+  in `tb/pending` for the ECO database only: CI judges the closed
+  database's goal on the placed layout, where it holds (24,964 um2), and
+  the sign-off command fails a pending row under which nothing fails, so
+  a row for the closed database needs a configuration that CI does not
+  share. A release run fails on any open item, so release 1.1's bars need
+  the goal met. Run 38 found about 400 um2 that the flow adds for
+  reasons other than function and that has not yet been tried: the scan
+  enable tree (159.4 um2), clock gates sized up by the tree builder,
+  which aims at a clock slew of 42 ps where the sign-off check reads 30.5
+  ps against a limit of 60 (+119.9 um2), and the 18 ps hold margin on
+  scan hops and port paths (229.4 um2 of hold buffers)
+  (`runs/area_recovery.rst`, section 6).
+- Run 37, the first whole sign-off run of release 1.1's ECO database, was
+  ended by a stop of the machine, and its verdict was lost.
 - The release runs of 1.0.1 planted no fault in the clock report. It was
   seen to fail once by hand on constraints that put `axi_clk` 40 ps late
   (`runs/signoff_release_101.rst`, section 4), and both configurations
