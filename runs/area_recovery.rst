@@ -332,3 +332,24 @@ Run 37, the whole sign-off run of the ECO database of run 35 from a clean
 clone of commit 28dd59a, was ended by a stop of the machine; its log and
 its verdict were lost, so no figure of it is used here, and it is no
 sign-off.
+
+Run 40 tried the first of these. It was the flow of run 38 with the tree
+builder's slew aim raised to 55 ps (``-max_slew 55`` on
+``clock_tree_synthesis`` in ``flow/cts.tcl``), rebuilt from the placement
+of run 38 to the routed layout at eight threads. It came out worse and
+was not adopted:
+
+========================== ============ ============
+Figure                     Run 38       Run 40
+========================== ============ ============
+Standard cells, um2        25,686.7     25,729.4
+Clock gates, um2           1,185.4      1,166.1
+Clock tree buffers         1,406        1,462
+Hold buffers               4,475        4,963
+Setup at SS (flow), ps     +4.0         +2.3
+Hold at FF (flow), ps      +13.9        +14.4
+========================== ============ ============
+
+The clock gates stayed sized up (only 20 of 4,060 were ``ICGx1`` after
+routing), so the slew aim is not what sizes them. The sizing step that
+does it has not been found yet.

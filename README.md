@@ -160,9 +160,9 @@ figures rest on the typical-only SRAM timing views and are estimates.
   share. A release run fails on any open item, so release 1.1's bars need
   the goal met. Run 38 found about 400 um2 that the flow adds for
   reasons other than function and that has not yet been tried: the scan
-  enable tree (159.4 um2), clock gates sized up by the tree builder,
-  which aims at a clock slew of 42 ps where the sign-off check reads 30.5
-  ps against a limit of 60 (+119.9 um2), and the 18 ps hold margin on
+  enable tree (159.4 um2), clock gates sized up by the tree stage
+  (+119.9 um2; a higher slew aim for the tree, run 40, did not stop it
+  and came out 42.7 um2 larger), and the 18 ps hold margin on
   scan hops and port paths (229.4 um2 of hold buffers)
   (`runs/area_recovery.rst`, section 6).
 - Run 37, the first whole sign-off run of release 1.1's ECO database, was
