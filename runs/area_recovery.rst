@@ -325,8 +325,9 @@ placement or after the tree.
   ``clk``; whether scan hops and port paths need all of it has not been
   examined.
 
-Together these hold about 400 um2 of cells that the flow adds for reasons
-other than function; the goal needs 246.7 um2 of it.
+Together these hold about 500 um2 of cells that the flow adds for reasons
+other than function; the goal needs 246.7 um2 of it. Runs 40 and 41 below
+show that the clock gates' share is not among it.
 
 Run 37, the whole sign-off run of the ECO database of run 35 from a clean
 clone of commit 28dd59a, was ended by a stop of the machine; its log and
@@ -351,5 +352,15 @@ Hold at FF (flow), ps      +13.9        +14.4
 ========================== ============ ============
 
 The clock gates stayed sized up (only 20 of 4,060 were ``ICGx1`` after
-routing), so the slew aim is not what sizes them. The sizing step that
-does it has not been found yet.
+routing), so the slew aim is not what sizes them: the tree builder sizes
+its cells, the gates among them, by the load that they drive.
+
+Run 41 kept every clock gate at its synthesized size through the tree
+(``set_dont_touch`` on the ``ICG`` cells ahead of ``clock_tree_synthesis``,
+on the flow of run 38, from its placement). The tree builder then put
+6,979 buffers behind the gates in place of 1,373, and the routed layout
+came out at 157,264 cells and 26,881.3 um2 (clock tree buffers 1,465.7
+um2, clock gates 1,065.5 um2, 6,872 hold buffers), with setup +6.8 ps at
+SS and hold +12.3 ps at FF by the flow. Not adopted: sizing the gates up
+is the cheaper way to drive their flops, and the 119.9 um2 that it adds
+is not waste.

@@ -63,6 +63,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 38  Routed, ECO, rebuilt       149,268     +4.0       0            +13.9  none         0     34,816       ``area_recovery.rst``
 39  Clocks check of run 38     149,268                                                       34,816       ``area_recovery.rst``
 40  Routed, tree slew aim 55   149,807     +2.3       0            +14.4  none         0     34,859       ``area_recovery.rst``
+41  Routed, gates kept x1      157,264     +6.8       0            +12.3  none         0     36,010       ``area_recovery.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of

@@ -158,13 +158,12 @@ figures rest on the typical-only SRAM timing views and are estimates.
   the sign-off command fails a pending row under which nothing fails, so
   a row for the closed database needs a configuration that CI does not
   share. A release run fails on any open item, so release 1.1's bars need
-  the goal met. Run 38 found about 400 um2 that the flow adds for
-  reasons other than function and that has not yet been tried: the scan
-  enable tree (159.4 um2), clock gates sized up by the tree stage
-  (+119.9 um2; a higher slew aim for the tree, run 40, did not stop it
-  and came out 42.7 um2 larger), and the 18 ps hold margin on
-  scan hops and port paths (229.4 um2 of hold buffers)
-  (`runs/area_recovery.rst`, section 6).
+  the goal met. Of three causes of flow-added area read from
+  run 38, two are not yet tried: the scan enable tree (159.4 um2) and the
+  18 ps hold margin on scan hops and port paths (229.4 um2 of hold
+  buffers). The third, clock gates sized up by the tree stage (+119.9
+  um2), was tried in runs 40 and 41. The sizing proved to be the cheaper
+  way to drive the gated flops (`runs/area_recovery.rst`, section 6).
 - Run 37, the first whole sign-off run of release 1.1's ECO database, was
   ended by a stop of the machine, and its verdict was lost.
 - The release runs of 1.0.1 planted no fault in the clock report. It was
