@@ -256,7 +256,7 @@ bench-sources:
 # The goals take the throughput from the bench runs and the die area from
 # the placement check, here on the placed layout in place of the routed one.
 bench-goals: place
-	signoff run $(CONFIG) -j $(THREADS) --only bench,placement,goals -D layout=$(LAYOUT)/3_place.def \
+	signoff run $(CONFIG) -j $(THREADS) --only bench,placement,goals -D layout=$(LAYOUT)/3_place.def -D stage=placed \
 	    --out build/signoff-goals
 
 validate:

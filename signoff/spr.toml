@@ -9,10 +9,15 @@ design  = "design.json"
 # of clk at the ports.
 related_clocks = [["clk", "axi_clk"]]
 
-# CI judges the placed layout of its own flow with -D layout=...3_place.def,
-# so that the die-area goal has a figure there too.
+# CI judges the placed layout of its own flow with -D layout=...3_place.def
+# and -D stage=placed, so that the die-area goal has a figure there too. The
+# stage names the run, so that an item left open on the routed layout is
+# listed for that layout alone.
+name = "spr-$stage"
+
 [vars]
 layout = "build/flow/layout/6_final.def"
+stage  = "routed"
 
 [files]
 synth = "build/flow/synth/spr.v"
