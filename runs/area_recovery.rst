@@ -276,11 +276,14 @@ The goals of release 1.1 stand in ``signoff/spr.toml`` and
   scan registers, each an ``SDFHx1`` of 0.36 um2, which no change of the
   flow reaches; the clock gates take 4.6%; and the four row windows'
   15,360 registers with their multiplexers, which only an RTL change could
-  reach, take over a quarter. The goal is kept and is not yet listed in ``tb/pending``: CI
+  reach, take over a quarter. The goal is kept and listed as open in
+  ``tb/pending`` for both databases, after the trials of section 7. CI
   judges the closed configuration's goals on the placed layout, where the
   area (24,964 um2) meets the goal, and the sign-off command fails a
   pending row under which nothing fails (seen on the placed layout with a
-  trial row).
+  trial row). The closed configuration is therefore named by its layout
+  stage (``spr-routed``, or ``spr-placed`` with ``-D stage=placed`` in
+  CI), and the row names the routed stage alone.
 - ``power_mw`` at most 136.7 mW on the ECO database, 2% under release 1.0:
   **met** by run 36, 136.651 mW, a margin of 0.05 mW.
 - ``leakage_power_mw`` of the leakage ECO at most 1.038 mW, set from the
@@ -364,3 +367,80 @@ um2, clock gates 1,065.5 um2, 6,872 hold buffers), with setup +6.8 ps at
 SS and hold +12.3 ps at FF by the flow. Not adopted: sizing the gates up
 is the cheaper way to drive their flops, and the 119.9 um2 that it adds
 is not waste.
+
+7 Trials of the scan enable tree and the hold margin
+====================================================
+
+Runs 42 to 44 tried the two causes of section 6 that runs 40 and 41 left.
+Each was the flow of run 38 with one change, rebuilt at eight threads from
+its floorplan to the routed layout. None was
+adopted, and the flow of release 1.1 stays that of run 35.
+
+The scan enable tree is built by the placer. Its timing-driven mode keeps
+the buffers of its own repair (message GPL-0107, 651.9 um2 in the first
+global placement of run 38), and that repair strings ``scan_en`` out over
+20 levels, most buffers driving 20 to 60 scan enable pins and the next
+buffer. Read by walking the net from the port in run 38's routed layout,
+the tree holds 1,677 cells and 166.0 um2. Runs 42 and 44 held the net from
+the placer (``set_dont_touch`` until after the incremental placement) and
+put a tree of the flow's own ahead of the repair in ``flow/place.tcl``:
+the 40,013 scan enable pins were halved by place until each group met a
+size, each group went behind one buffer at its centre, and those buffers
+went in groups of 16 behind another.
+
+- Run 42: groups of at most 160 pins, each behind a ``BUFx8`` (256 leaf and
+  16 trunk buffers). The repair still buffered inside most groups, whose
+  wire at SS breaks the 320 ps slew limit of the kit, so the tree came to
+  1,353 cells and 174.8 um2.
+- Run 44: groups of at most 48 pins within 12 um, behind ``BUFx4`` (1,230
+  leaf and 128 trunk buffers). The tree came to 1,307 cells and 139.2 um2,
+  26.8 um2 under run 38's, but the tree stage put 364 more buffers on the
+  clock (1,770, 432.3 um2) and setup ended 0.9 ps short at SS. Why the
+  clock tree grew was not examined.
+
+Run 43 repaired the scan hops to a margin of 12 ps and every other path
+to 18 ps, at both hold repairs (after the tree and after global routing).
+The 35,507 scan hops were those flops whose scan input is driven, through
+buffers only, by another scan flop. Their scan input checks were turned off
+(``set_disable_timing -from CLK -to SI``) while the rest was repaired to
+18 ps, and then their data input checks while the hops were repaired to
+12 ps. 12 ps keeps the 6 ps that chip timing read flat can lose (section
+6.1 of the floorplan document) and 6 ps for the gap between the flow's
+estimate and the sign-off command on scan hops (run 36's worst scan hop,
++12.5 ps at FF, against the flow's 18 ps aim). The scan hop buffers fell
+from 2,099 to 1,274 (125.6 to 75.3 um2), but those within ``clk`` rose from
+845 to 1,173 and those on port paths from 1,374 to 1,554, so that all the
+hold buffers fell by only 18.8 um2. A buffer ahead of the split of a
+flop's output can mend a scan hop and a functional path at once, which two
+passes cannot do; that this is the cause was not checked.
+
+The figures below are the flow's own, from ``make area-breakdown`` and
+the flow's final report of each layout. Run 43's placement equals run
+38's (143,645 cells), and so does its scan enable tree.
+
+========================== ============ ============ ============ ============
+Figure                     Run 38       Run 42       Run 43       Run 44
+========================== ============ ============ ============ ============
+Standard cells, um2        25,686.7     25,730.3     25,668.0     25,804.7
+Cells                      149,268      149,546      148,990      149,598
+Scan enable tree, um2      166.0        174.8        166.0        139.2
+Clock tree buffers         1,406        1,358        1,406        1,770
+Hold buffers               4,475        4,822        4,197        4,548
+Hold buffers, um2          305.7        327.6        286.9        313.1
+Setup at SS (flow), ps     +4.0         +2.3         +3.8         -0.9
+Hold at FF (flow), ps      +13.9        +10.6        +11.1        +12.5
+========================== ============ ============ ============ ============
+
+Run 43 came 18.7 um2 (0.07%) under run 38. It was not adopted: it spends
+6 ps of hold margin at the fast corner on 35,507 paths, against the 10 ps
+that section 6.1 of the floorplan document keeps at sign-off, for 0.07% of
+the area. Runs 42 and 44 are larger than run 38.
+
+Since run 30, ten changes of synthesis and the flow have been tried (runs
+31 to 34 and 40 to 44), and none came more than 0.1% under run 35's cell
+area. Half of it is the 35,950 scan registers, which the scan target
+fixes, and the rest that the breakdown shows is logic of the function
+(the row windows, the adders) and the clock gates' sizing. The goal of
+25,440 um2 is kept and listed as open in ``tb/pending`` for both
+databases, with run 38's figure.
+

@@ -64,12 +64,18 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 39  Clocks check of run 38     149,268                                                       34,816       ``area_recovery.rst``
 40  Routed, tree slew aim 55   149,807     +2.3       0            +14.4  none         0     34,859       ``area_recovery.rst``
 41  Routed, gates kept x1      157,264     +6.8       0            +12.3  none         0     36,010       ``area_recovery.rst``
+42  Routed, scan_en groups 160 149,546     +2.3       0            +10.6                     34,859       ``area_recovery.rst``
+43  Routed, scan hops at 12 ps 148,990     +3.8       0            +11.1  none         0     34,797       ``area_recovery.rst``
+44  Routed, scan_en groups 48  149,598     -0.9       -0.9         +12.5  none         0     34,934       ``area_recovery.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of
 commit 28dd59a, was ended by a stop of the machine after at least 21
 checks had passed; its log and verdict were lost with the machine, and it
 is no sign-off. It must be run again.
+
+The overflow and DRC of run 42 were not read before run 44, in the same
+build folder, overwrote its router log.
 
 Runs 3 and 4 are the same flow on the RTL as it stood later: 140,483
 cells and 35,815 registers in run 3, and 134,035 cells and 35,923

@@ -147,23 +147,18 @@ figures rest on the typical-only SRAM timing views and are estimates.
   hand-off views yet; its figures are the flow's own and, for power,
   slack and electrical limits, those of one partial run of the sign-off
   command (`runs/area_recovery.rst`).
-- The cell area goal of release 1.1, 25,440 um2, is missed: the best
-  routed layout (run 35) has 25,686.7 um2, 1.0% over, after three further
-  attempts that served the design (register polarity, synthesis effort,
-  placement buffering) gained nothing after routing. The rest of the area
-  is registers (51%, all scan flops), clock gates and the logic of the
-  row windows, which only an RTL change would reach. The goal is listed
-  in `tb/pending` for the ECO database only: CI judges the closed
-  database's goal on the placed layout, where it holds (24,964 um2), and
-  the sign-off command fails a pending row under which nothing fails, so
-  a row for the closed database needs a configuration that CI does not
-  share. A release run fails on any open item, so release 1.1's bars need
-  the goal met. Of three causes of flow-added area read from
-  run 38, two are not yet tried: the scan enable tree (159.4 um2) and the
-  18 ps hold margin on scan hops and port paths (229.4 um2 of hold
-  buffers). The third, clock gates sized up by the tree stage (+119.9
-  um2), was tried in runs 40 and 41. The sizing proved to be the cheaper
-  way to drive the gated flops (`runs/area_recovery.rst`, section 6).
+- The cell area goal of release 1.1, 25,440 um2, is missed and is listed
+  as open in `tb/pending` for both databases. The routed layout of the
+  flow (run 38) has 25,686.7 um2, 1.0% over, and ten changes of synthesis
+  and the flow (runs 31 to 34 and 40 to 44) came no more than 0.1% under
+  it (`runs/area_recovery.rst`, sections 4, 6 and 7). Half of the area is
+  the scan registers, and most of the rest is the logic of the row
+  windows and the adders, which only an RTL change would reach. The
+  closed configuration is named by its layout stage (`spr-routed`), so
+  that the row does not hold CI's goals run on the placed layout
+  (`spr-placed`), where the area meets the goal at 24,964 um2. A release
+  run fails on any open item, so release 1.1 cannot pass the sign-off
+  command's release bars while the goal is open.
 - Run 37, the first whole sign-off run of release 1.1's ECO database, was
   ended by a stop of the machine, and its verdict was lost.
 - The release runs of 1.0.1 planted no fault in the clock report. It was
