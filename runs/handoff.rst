@@ -200,6 +200,28 @@ SLVT     9,058 (5.7%)       4,932 (3.1%)
 All      158,530            158,530
 ======== ================== ==================
 
+The views of release 1.1 (run 45) were built by one ``make handoff``
+with ``THREADS=4`` and two sessions side by side, in 3 minutes 21
+seconds, from the flow of commit ecfbbfa rebuilt at eight threads (the
+same 149,268 cells and 25,686.7 um2 as run 38). A whole sign-off run
+shared the machine. Both checks passed, ``make handoff-fault`` failed on
+its three faults as it must, and ``handoff_excerpt.rst`` now
+holds the excerpts of these views. The Vt mix of the two databases of
+release 1.1 is given below.
+
+======== ================== ==================
+Flavour  Closed (run 45)    ECO (run 45)
+======== ================== ==================
+RVT      115,298 (77.2%)    123,732 (82.9%)
+LVT      26,597 (17.8%)     21,590 (14.5%)
+SLVT     7,373 (4.9%)       3,946 (2.6%)
+All      149,268            149,268
+======== ================== ==================
+
+The Liberty views give the block an area of 34,630.4 um2 against
+35,446.8 um2 in release 1.0; the outline, pins and abstract are
+unchanged.
+
 6 Not checked
 =============
 

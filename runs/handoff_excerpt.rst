@@ -22,10 +22,10 @@ Views in ``build/handoff/closed``.
   database build/flow/layout
   vt mix of 6_final.odb
     flavour    cells    share
-    RVT      119792    75.6%
-    LVT       29680    18.7%
-    SLVT       9058     5.7%
-    all      158530
+    RVT      115298    77.2%
+    LVT       26597    17.8%
+    SLVT       7373     4.9%
+    all      149268
   vt mix: passed
 
 1.2 View check
@@ -34,9 +34,9 @@ Views in ``build/handoff/closed``.
 ::
 
   check: func.sdc           2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3372 lines read back
-  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.63 V 100.0 C
-  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.70 V 25.0 C
-  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.77 V 0.0 C
+  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.63 V 100.0 C
+  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.70 V 25.0 C
+  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.77 V 0.0 C
   check: spr.lef            1115 pins, 321.462 x 201.690 um
   check views: passed in func mode
   check: shift.sdc          2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3355 lines read back
@@ -64,7 +64,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 100.0;
     nom_voltage : 0.63;
     cell ("spr") {
-      area : 35446.820;
+      area : 34630.355;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -76,7 +76,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 25.0;
     nom_voltage : 0.70;
     cell ("spr") {
-      area : 35446.820;
+      area : 34630.355;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -88,7 +88,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 0.0;
     nom_voltage : 0.77;
     cell ("spr") {
-      area : 35446.820;
+      area : 34630.355;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -146,8 +146,8 @@ The three corners' files begin alike.
   set_clock_uncertainty -setup 27.0000 axi_clk
   set_clock_uncertainty -hold 8.0000 axi_clk
   set_propagated_clock [get_clocks {axi_clk}]
-  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_decision.best_cost_q[8]$_SDFFE_PP0P_/CLK}] [get_ports {is_data[0]}]
-  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_decision.best_cost_q[8]$_SDFFE_PP0P_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
 
 2 ECO database
 ==============
@@ -162,10 +162,10 @@ Views in ``build/handoff/eco``.
   database build/eco
   vt mix of 6_final.odb
     flavour    cells    share
-    RVT      130236    82.2%
-    LVT       23362    14.7%
-    SLVT       4932     3.1%
-    all      158530
+    RVT      123732    82.9%
+    LVT       21590    14.5%
+    SLVT       3946     2.6%
+    all      149268
   vt mix: passed with the RVT floor
 
 2.2 View check
@@ -174,9 +174,9 @@ Views in ``build/handoff/eco``.
 ::
 
   check: func.sdc           2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3372 lines read back
-  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.63 V 100.0 C
-  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.70 V 25.0 C
-  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 35446.820 um2, 0.77 V 0.0 C
+  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.63 V 100.0 C
+  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.70 V 25.0 C
+  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.77 V 0.0 C
   check: spr.lef            1115 pins, 321.462 x 201.690 um
   check views: passed in func mode
   check: shift.sdc          2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3355 lines read back
@@ -204,7 +204,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 100.0;
     nom_voltage : 0.63;
     cell ("spr") {
-      area : 35446.820;
+      area : 34630.355;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -216,7 +216,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 25.0;
     nom_voltage : 0.70;
     cell ("spr") {
-      area : 35446.820;
+      area : 34630.355;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -228,7 +228,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 0.0;
     nom_voltage : 0.77;
     cell ("spr") {
-      area : 35446.820;
+      area : 34630.355;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -286,5 +286,5 @@ The three corners' files begin alike.
   set_clock_uncertainty -setup 27.0000 axi_clk
   set_clock_uncertainty -hold 8.0000 axi_clk
   set_propagated_clock [get_clocks {axi_clk}]
-  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[1].u_engine.u_hfilter.sum_q[5][12]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
-  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[1].u_engine.u_hfilter.sum_q[5][12]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
