@@ -197,16 +197,18 @@ and bumps above the block.
 The cells of each database by threshold flavour are listed below, from
 each database's ``vt_mix.txt``, with the block's leakage from the ECO's
 report (the kit's Liberty at each corner, the SRAMs' typical views at
-both). The closed database is that of run 15 and the ECO that of run 16.
-The specification allows at most 35% SLVT and asks for at least 30% RVT
-after recovery.
+both). Release 1.1's databases are those of run 45, and release 1.0's
+those of runs 15 (closed) and 16 (ECO). The specification allows at most
+35% SLVT and asks for at least 30% RVT after recovery.
 
-========== ================ ================ ============== ============= =============
-Database   RVT              LVT              SLVT           Leakage TT    Leakage SS
-========== ================ ================ ============== ============= =============
-Closed     119,792 (75.6%)  29,680 (18.7%)   9,058 (5.7%)   1.106 mW      2.409 mW
-ECO        130,236 (82.2%)  23,362 (14.7%)   4,932 (3.1%)   1.068 mW      2.171 mW
-========== ================ ================ ============== ============= =============
+============== ================ ================ ============== ============= =============
+Database       RVT              LVT              SLVT           Leakage TT    Leakage SS
+============== ================ ================ ============== ============= =============
+Closed, 1.1    115,298 (77.2%)  26,597 (17.8%)   7,373 (4.9%)   1.066 mW      2.157 mW
+ECO, 1.1       123,732 (82.9%)  21,590 (14.5%)   3,946 (2.6%)   1.036 mW      1.964 mW
+Closed, 1.0    119,792 (75.6%)  29,680 (18.7%)   9,058 (5.7%)   1.106 mW      2.409 mW
+ECO, 1.0       130,236 (82.2%)  23,362 (14.7%)   4,932 (3.1%)   1.068 mW      2.171 mW
+============== ================ ================ ============== ============= =============
 
 The SRAMs' typical views account for 0.902 mW of the leakage at both
 corners. The clock tree cells and clock gates keep their flavour in the
