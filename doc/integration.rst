@@ -16,13 +16,21 @@ one after leakage recovery, which swapped cells to higher threshold
 flavours in place, and it is the product. Both carry the same ports,
 pins, outline, placement, clock tree and wires.
 
-Both databases are signed off by the sign-off command: the closed one by
-the whole run 15 and again by run 19 with the command's release bars, the
-ECO one by the whole run 18 with the release bars
-(``runs/signoff_closed.rst``, ``runs/signoff_release.rst``). Release 1.0
-is commit 8eedffa. Release 1.0.1 (commit 209656d) changes nothing that these notes give:
-its release runs 23 and 24 rebuilt both databases from a clean clone and
+Release 1.0 is commit 8eedffa. Both of its databases are signed off by
+the sign-off command: the closed one by the whole run 15 and again by run
+19 with the command's release bars, the ECO one by the whole run 18 with
+the release bars (``runs/signoff_closed.rst``, ``runs/signoff_release.rst``).
+Release 1.0.1 (commit 209656d) changes nothing that these notes give: its
+release runs 23 and 24 rebuilt both databases from a clean clone and
 passed with the same figures (``runs/signoff_release_101.rst``).
+
+Release 1.1, the area and power recovery, is not yet marked. It keeps the
+RTL, outline, pins, macro places and power grid of release 1.0 and
+changes the scan chain order and the hold repair, so its cells, clock
+insertion, power and views differ. Its figures are given below beside
+release 1.0's. Its closed database passed every check of the sign-off
+command that ran to its end in the whole run 46, and its cell area misses
+the release's own goal of 25,440 um2 (``runs/signoff_11.rst``).
 
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks
@@ -94,18 +102,22 @@ setup and 8 ps hold uncertainty of each clock.
 
 The chip must balance each clock port to the block's insertion delay,
 which is the mean arrival at the block's registers. The figures of the
-closed database, from ``make clock-report`` after the whole sign-off run
-21, are listed below. The ECO keeps every clock cell and wire, so they
-hold for both databases.
+closed database, from ``make clock-report`` after the whole sign-off runs
+46 (release 1.1) and 21 (release 1.0), are listed below. The ECO keeps
+every clock cell and wire, so they hold for both databases of a release.
+Release 1.1's insertion delay is 11 to 20 ps longer than release 1.0's.
 
-======== ============ ============ ============ =============
-Corner   ``clk`` (ps) ``axi_clk``  Difference   ``clk`` skew
-                      (ps)         (ps)         (ps)
-======== ============ ============ ============ =============
-SS       365.8        365.0        -0.8         28.7
-TT       277.0        273.2        -3.7         22.0
-FF       227.2        221.6        -5.6         20.2
-======== ============ ============ ============ =============
+======== ======== ============ ============ ============ =============
+Release  Corner   ``clk`` (ps) ``axi_clk``  Difference   ``clk`` skew
+                               (ps)         (ps)         (ps)
+======== ======== ============ ============ ============ =============
+1.1      SS       386.0        381.5        -4.5         23.2
+1.1      TT       291.6        285.5        -6.1         22.3
+1.1      FF       238.2        231.4        -6.8         23.2
+1.0      SS       365.8        365.0        -0.8         28.7
+1.0      TT       277.0        273.2        -3.7         22.0
+1.0      FF       227.2        221.6        -5.6         20.2
+======== ======== ============ ============ ============ =============
 
 In scan shift both clocks come from the tester at 10 ns.
 
@@ -185,6 +197,12 @@ Workload                         66.1 us at 889 ps
 On the ECO database (runs 16 and 18) the sign-off command read 139.4 mW
 in all, with 1.06 mW of leakage, and the same drop.
 
+Release 1.1's closed database (run 46) reads 137.0 mW in all at TT on
+the same workload: 76.1 mW internal, 39.8 mW switching, 1.07 mW leakage,
+29.0 mW in the clock network and 43.2 mW in the SRAMs, with the same drop
+on both rails. Its ECO database read 136.65 mW with 1.03 mW of leakage in
+a partial run (run 36, ``runs/area_recovery.rst``).
+
 The static drop limit is 2% of the 0.7 V supply for each rail in all,
 block and SoC together. The block's own grid drops 1.51% (10.6 mV) on VDD
 and 1.45% (10.1 mV) on VSS, both worst at the above-line SRAM, which
@@ -226,6 +244,6 @@ ECO.
   passes through an SRAM is an estimate.
 - ``scan_en`` has no timing arc in either view, because both modes hold it
   constant.
-- The Liberty area is the cells' area (35,230 um2), not the footprint,
-  which is in the abstract.
+- The Liberty area is the cells' area (34,630 um2 in release 1.1, 35,447
+  um2 in release 1.0), not the footprint, which is in the abstract.
 - Power and drop figures come from one workload run and are estimates.

@@ -15,6 +15,18 @@ spr,setup_slack_ns,0.009641
 spr,synth_cells,134334
 spr,timed_endpoints,154254
 spr,wire_length_um,1.20006e+06
+spr-routed,bench_ctu_cycles,4515
+spr-routed,bench_engines,4
+spr-routed,cell_area_um2,25686.7
+spr-routed,core_area_um2,63710.3
+spr-routed,ctu_cycles_x_engines,18060
+spr-routed,die_area_um2,64835.7
+spr-routed,hold_slack_ns,0.012499
+spr-routed,period_ns,0.889
+spr-routed,power_mw,136.988
+spr-routed,setup_slack_ns,0.015245
+spr-routed,synth_cells,134334
+spr-routed,wire_length_um,1.1868e+06
 spr_eco,bench_ctu_cycles,4515
 spr_eco,bench_engines,4
 spr_eco,cell_area_um2,26503.2

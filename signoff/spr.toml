@@ -9,6 +9,11 @@ design  = "design.json"
 # of clk at the ports.
 related_clocks = [["clk", "axi_clk"]]
 
+# The timer's audit of the exceptions at SS ran 56 minutes alone at four
+# jobs (run 39) and past the 60 minutes of the default in the whole run of
+# release 1.1 (run 46), so every time-out is taken six times.
+patience = 6
+
 # CI judges the placed layout of its own flow with -D layout=...3_place.def
 # and -D stage=placed, so that the die-area goal has a figure there too. The
 # stage names the run, so that an item left open on the routed layout is

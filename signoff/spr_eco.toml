@@ -12,6 +12,11 @@ design  = "design.json"
 # of clk at the ports.
 related_clocks = [["clk", "axi_clk"]]
 
+# The timer's audit of the exceptions at SS ran 56 minutes alone at four
+# jobs (run 39) and past the 60 minutes of the default in the whole run of
+# release 1.1 (run 46), so every time-out is taken six times.
+patience = 6
+
 [files]
 synth = "build/flow/synth/spr.v"
 def   = "build/eco/6_final.def"
