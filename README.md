@@ -30,17 +30,22 @@ The flow at this commit is the flow of release 1.1, so `make route`,
 `make eco` and `make signoff` build its layout, not release 1.0's: the
 scan chains keep each clock gate's flops together, and hold repair may use
 the kit's delay cells. On the same netlist, outline, pins, macro places and
-power grid, its routed layout (run 35) has 149,268 cells and 25,686.7 um2
-of cell area against 158,530 and 26,503.2 um2, 4,475 hold buffers against
-13,959, and 1.1% less wire (record `runs/area_recovery.rst`). The
-sign-off command's power, slack and electrical checks on its ECO database
-(run 36) gave 136.65 mW at TT on the workload against 139.45 mW, which
-meets the release's power goal of 136.7 mW, leakage 1.033 mW, setup
-+10.4 ps at SS and hold +12.5 ps at FF, with no slew or load over its
-limit. No whole sign-off run has been made on it, and its area misses the
-release's goal of 25,440 um2 (section Open). Every figure in the table below is release
-1.0's. Releases 1.0 and 1.0.1 rebuild from their commits (section
-Building and testing).
+power grid, its routed layout (runs 35, 38 and 46, equal byte for byte)
+has 149,268 cells and 25,686.7 um2 of cell area against 158,530 and
+26,503.2 um2, 4,475 hold buffers against 13,959, and 1.1% less wire
+(record `runs/area_recovery.rst`). The whole sign-off run of its closed
+database (run 46, `make signoff` from a clean clone of commit 3f6ae59,
+record `runs/signoff_11.rst`) passed 23 checks, among them slack (setup
++15.2 ps at SS, hold +12.5 ps at FF in both modes), power (137.0 mW at TT
+on the workload against 139.8 mW), drop, DRC, LVS and the RTL proof, and
+the own scripts passed. Four checks (clocks, sdc, constrained, exceptions)
+stopped at the command's time-out in their common timer audit, and the
+area goal is open (section Open), so it is not signed off. A partial run
+of the ECO database (run 36) gave 136.65 mW, which meets the release's
+power goal of 136.7 mW. The hand-off views of both databases are built
+and checked (run 45, `runs/handoff.rst`). Every figure in the table below
+is release 1.0's. Releases 1.0 and 1.0.1 rebuild from their commits
+(section Building and testing).
 
 **Release 1.0** is commit 8eedffa. Both databases are signed
 off, each by a whole run of the sign-off command with its release bars
@@ -143,10 +148,11 @@ figures rest on the typical-only SRAM timing views and are estimates.
 
 ## Open
 
-- Release 1.1 has no whole sign-off run, no release runs and no rebuilt
-  hand-off views yet; its figures are the flow's own and, for power,
-  slack and electrical limits, those of one partial run of the sign-off
-  command (`runs/area_recovery.rst`).
+- Release 1.1 has no release runs and no whole sign-off run of its ECO
+  database. The whole run of its closed database (run 46) did not finish
+  the clocks, sdc, constrained and exceptions checks, whose timer audit
+  ran past the command's 60-minute time-out; the configurations now allow
+  six times the default (`patience = 6`).
 - The cell area goal of release 1.1, 25,440 um2, is missed and is listed
   as open in `tb/pending` for both databases. The routed layout of the
   flow (run 38) has 25,686.7 um2, 1.0% over, and ten changes of synthesis
@@ -159,8 +165,6 @@ figures rest on the typical-only SRAM timing views and are estimates.
   (`spr-placed`), where the area meets the goal at 24,964 um2. A release
   run fails on any open item, so release 1.1 cannot pass the sign-off
   command's release bars while the goal is open.
-- Run 37, the first whole sign-off run of release 1.1's ECO database, was
-  ended by a stop of the machine, and its verdict was lost.
 - The release runs of 1.0.1 planted no fault in the clock report. It was
   seen to fail once by hand on constraints that put `axi_clk` 40 ps late
   (`runs/signoff_release_101.rst`, section 4), and both configurations
