@@ -69,6 +69,8 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 44  Routed, scan_en groups 48  149,598     -0.9       -0.9         +12.5  none         0     34,934       ``area_recovery.rst``
 45  Hand-off views of 1.1     149,268     +4.0       0            +13.9  none         0     34,816       ``handoff.rst``
 46  Whole sign-off, 4 errors  149,268     +15.2      0            +12.5  none         0     34,816       ``signoff_11.rst``
+47  Audit checks again, PASS  149,268                                                       34,816       ``signoff_11.rst``
+48  ECO partial run, record   149,268     +10.4      0            +12.5  none         0     34,816       ``signoff_11.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of

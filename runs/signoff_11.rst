@@ -35,7 +35,8 @@ the same audit of the same layout alone at four jobs, so the default
 time-out leaves no room on this layout. Why the audit of release 1.1's
 layout takes this long was not examined; release 1.0's whole runs passed
 the same four checks. The configurations now take every time-out six
-times (``patience = 6``), and the four checks were run again (run 47).
+times (``patience = 6``), and the four checks were run again and passed
+(run 47, section 2).
 
 The goal of cell area is open, as ``tb/pending`` lists it::
 
@@ -93,3 +94,49 @@ minute the hand-off views of run 45 were built beside it. Where the rest
 of the time went was not examined. The make target was stopped
 after the own scripts, before the ECO database's whole run, which could
 not have ended within the session.
+
+2 The audit checks again (run 47)
+=================================
+
+``signoff run signoff/spr.toml -j 8 --record --only
+clocks,sdc,constrained,exceptions`` ran in the same clone on the same
+layout with ``patience = 6``, from 22:41 UTC, beside run 48. All four
+checks passed after 96 minutes, the audit itself taking about 75::
+
+  PASS  exceptions   3 of 3 items passed, 5769 s
+  PASS  constrained  19 of 19 items passed, 5770 s
+  PASS  clocks       16 of 16 items passed, 5771 s
+  PASS  sdc          21 of 21 items passed, 5772 s
+  figures: timed_endpoints=1.5425e+05 exceptions=10 excepted_endpoints=16 max_delays_ns=12.667
+
+The clock check read a clock-pin slew of 30.5 ps at TT, a port skew of
+11.0 ps and an insertion delay of 388.3 ps at SS. With runs 46 and 47,
+every check of the command has passed on the closed database of release
+1.1 but the open goal of cell area. No single run has ended in ``SIGNOFF
+PASS`` or ``SIGNOFF OPEN``, so the database is not signed off.
+
+3 The ECO database, partial run (run 48)
+========================================
+
+``signoff run signoff/spr_eco.toml -j 6 --record --only
+size,placement,routing,slack,power,bench,goals,exceptions,constrained,clocks,sdc``
+ran in the same clone on the ECO database that the target had rebuilt,
+from 22:41 UTC, for 95 minutes. It renewed the sixteen recorded figures of
+``spr_eco`` in ``runs/signoff.csv``. Every check that it ran passed, and
+the goals check is open on the listed area row::
+
+  SIGNOFF PARTIAL spr_eco (not signed off): 10 passed; open: goals
+
+========================================== ================ ================
+Figure                                     Release 1.0      Run 48
+========================================== ================ ================
+Setup, ``func`` at SS                      +10.2 ps         +10.4 ps
+Hold, ``func`` and ``shift`` at FF         +6.2, +8.6 ps    +12.5, +12.5 ps
+Power at TT on the workload (goal 136.7)   139.446 mW       136.651 mW
+Leakage at TT (goal 1.038)                 1.0635 mW        1.0328 mW
+Cell area (goal 25,440)                    26,503.2 um2     25,686.7 um2
+========================================== ================ ================
+
+The checks that this run left out (among them the RTL proof, gate-level
+runs, mutants, DRC, LVS, drop and the frozen check of the ECO) have not
+been run on release 1.1's ECO database.

@@ -39,10 +39,14 @@ record `runs/signoff_11.rst`) passed 23 checks, among them slack (setup
 +15.2 ps at SS, hold +12.5 ps at FF in both modes), power (137.0 mW at TT
 on the workload against 139.8 mW), drop, DRC, LVS and the RTL proof, and
 the own scripts passed. Four checks (clocks, sdc, constrained, exceptions)
-stopped at the command's time-out in their common timer audit, and the
-area goal is open (section Open), so it is not signed off. A partial run
-of the ECO database (run 36) gave 136.65 mW, which meets the release's
-power goal of 136.7 mW. The hand-off views of both databases are built
+stopped at the command's time-out in their common timer audit, and passed
+when run again with a longer time-out (run 47). No single run has ended
+in `SIGNOFF PASS`, and the area goal is open (section Open), so the
+database is not signed off. A partial run of the ECO database (run 48,
+with `--record`) passed slack (setup +10.4 ps, hold +12.5 ps), power
+(136.65 mW, which meets the release's goal of 136.7 mW, and leakage
+1.033 mW against its goal of 1.038 mW), routing, placement, clocks and
+the constraint checks. The hand-off views of both databases are built
 and checked (run 45, `runs/handoff.rst`). Every figure in the table below
 is release 1.0's. Releases 1.0 and 1.0.1 rebuild from their commits
 (section Building and testing).
@@ -149,10 +153,13 @@ figures rest on the typical-only SRAM timing views and are estimates.
 ## Open
 
 - Release 1.1 has no release runs and no whole sign-off run of its ECO
-  database. The whole run of its closed database (run 46) did not finish
-  the clocks, sdc, constrained and exceptions checks, whose timer audit
-  ran past the command's 60-minute time-out; the configurations now allow
-  six times the default (`patience = 6`).
+  database; the RTL proof, gate-level runs, mutants, DRC, LVS, drop and
+  frozen checks have not run on its ECO database. The whole run of its
+  closed database (run 46) did not finish the clocks, sdc, constrained and
+  exceptions checks, whose timer audit ran past the command's 60-minute
+  time-out. The configurations now allow six times the default
+  (`patience = 6`), under which the audit took about 75 minutes (run 47),
+  and why it takes longer than release 1.0's was not examined.
 - The cell area goal of release 1.1, 25,440 um2, is missed and is listed
   as open in `tb/pending` for both databases. The routed layout of the
   flow (run 38) has 25,686.7 um2, 1.0% over, and ten changes of synthesis
