@@ -201,7 +201,7 @@ Release 1.1's closed database (run 46) reads 137.0 mW in all at TT on
 the same workload: 76.1 mW internal, 39.8 mW switching, 1.07 mW leakage,
 29.0 mW in the clock network and 43.2 mW in the SRAMs, with the same drop
 on both rails. Its ECO database read 136.65 mW with 1.03 mW of leakage in
-a partial run (run 36, ``runs/area_recovery.rst``).
+partial runs 36 and 48 (``runs/signoff_11.rst``).
 
 The static drop limit is 2% of the 0.7 V supply for each rail in all,
 block and SoC together. The block's own grid drops 1.51% (10.6 mV) on VDD
