@@ -62,18 +62,22 @@ module spr #(
   // ==========================================================================
 
   logic core_rst_n;
+  logic core_rst_registered_n;
   logic axi_core_rst_n;
+  logic axi_rst_registered_n;
 
   spr_reset_sync u_core_reset (
-    .clk      (clk),
-    .rst_in_n (rst_n),
-    .rst_n    (core_rst_n)
+    .clk              (clk),
+    .rst_in_n         (rst_n),
+    .rst_n            (core_rst_n),
+    .rst_registered_n (core_rst_registered_n)
   );
 
   spr_reset_sync u_axi_reset (
-    .clk      (axi_clk),
-    .rst_in_n (axi_rst_n),
-    .rst_n    (axi_core_rst_n)
+    .clk              (axi_clk),
+    .rst_in_n         (axi_rst_n),
+    .rst_n            (axi_core_rst_n),
+    .rst_registered_n (axi_rst_registered_n)
   );
 
   // ==========================================================================
@@ -481,6 +485,7 @@ module spr #(
   ) u_result (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .count_rst_n  (core_rst_registered_n),
     .accept_valid (accept_valid),
     .accept_tag   (accept_tag[3:0]),
     .accept_range (accept_range),
@@ -507,37 +512,38 @@ module spr #(
   spr_axi_regs #(
     .NUM_ENGINES (N)
   ) u_axi_regs (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .axi_clk       (axi_clk),
-    .axi_rst_n     (axi_core_rst_n),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .shadow_sample (shadow_sample),
-    .shadow_load   (shadow_load),
-    .shadow_index  (shadow_index),
-    .sample_width  (sample_width),
-    .shadow_lambda (shadow_lambda),
-    .shadow_width  (shadow_width),
-    .range_event   (range_event),
-    .busy          (busy),
-    .pic_count     (pic_count),
-    .unit_count    (unit_count)
+    .clk            (clk),
+    .status_rst_n   (core_rst_registered_n),
+    .axi_clk        (axi_clk),
+    .axi_rst_n      (axi_core_rst_n),
+    .settings_rst_n (axi_rst_registered_n),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .shadow_sample  (shadow_sample),
+    .shadow_load    (shadow_load),
+    .shadow_index   (shadow_index),
+    .sample_width   (sample_width),
+    .shadow_lambda  (shadow_lambda),
+    .shadow_width   (shadow_width),
+    .range_event    (range_event),
+    .busy           (busy),
+    .pic_count      (pic_count),
+    .unit_count     (unit_count)
   );
 
   // ==========================================================================

@@ -6,9 +6,10 @@ module spr_axi_regs #(
   parameter int NUM_ENGINES = 4
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  status_rst_n,
   input  logic                  axi_clk,
   input  logic                  axi_rst_n,
+  input  logic                  settings_rst_n,
 
   input  logic                  s_axi_awvalid,
   output logic                  s_axi_awready,
@@ -105,8 +106,11 @@ module spr_axi_regs #(
   end
 
   // Registers
+  // They are sampled from clk, so they reset from the registered copy of the
+  // AXI reset. No write transfers at the edge after the release, when the
+  // copy is still low, because write_ready_q is still clear then.
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!settings_rst_n) begin
       lambda_q <= 32'h0004_0000;
       width_q  <= 9'd120;
       clear_q  <= 1'b0;
@@ -139,7 +143,8 @@ module spr_axi_regs #(
   // Read channel (axi_clk)
   // ==========================================================================
 
-  // Status of the clk domain reads as zero while that domain is in reset
+  // Status of the clk domain reads as zero while the registered copy of its
+  // reset is low
   logic        range_error_q;
   logic [31:0] status_value;
   logic [31:0] pic_value;
@@ -151,9 +156,9 @@ module spr_axi_regs #(
   logic [31:0] rdata_q;
   logic [1:0]  rresp_q;
 
-  assign status_value = {30'd0, busy & rst_n, range_error_q & rst_n};
-  assign pic_value    = pic_count & {32{rst_n}};
-  assign unit_value   = unit_count & {32{rst_n}};
+  assign status_value = {30'd0, busy & status_rst_n, range_error_q & status_rst_n};
+  assign pic_value    = pic_count & {32{status_rst_n}};
+  assign unit_value   = unit_count & {32{status_rst_n}};
   assign read_address = s_axi_araddr[11:2];
 
   // Ready resets high, so that a read can be accepted at the first edge
@@ -207,7 +212,7 @@ module spr_axi_regs #(
   // A range event in the same edge as a clear wins, because the clear
   // belongs to an earlier acceptance
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!status_rst_n)
       range_error_q <= 1'b0;
     else if (range_event)
       range_error_q <= 1'b1;

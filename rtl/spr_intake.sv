@@ -153,7 +153,18 @@ module spr_intake #(
   end
 
   assign is_ready = ready_q;
-  assign busy     = flight_q != 5'd0;
+
+  // Busy flag
+  // It is read from axi_clk, so it has no reset and takes the count's next
+  // value at every edge. A reset then cannot change it between edges, and
+  // the read gates it while the registered copy of the reset is low.
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    busy_q <= flight_next != 5'd0;
+  end
+
+  assign busy = busy_q;
 
   // ==========================================================================
   // Check stage

@@ -5,7 +5,8 @@
 module spr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_registered_n
 );
 
   logic first_qn;
@@ -33,5 +34,11 @@ module spr_reset_sync (
   );
 
   assign rst_n = ~second_qn;
+
+  // Registers that the other clock domain samples reset from this copy, so
+  // that all their bits change together at an edge of this clock
+  always_ff @(posedge clk) begin
+    rst_registered_n <= rst_n;
+  end
 
 endmodule

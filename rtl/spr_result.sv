@@ -7,6 +7,7 @@ module spr_result #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          count_rst_n,
 
   input  logic                          accept_valid,
   input  logic [3:0]                    accept_tag,
@@ -160,8 +161,11 @@ module spr_result #(
   logic [1:0][15:0] pic_count_q;
   logic [1:0][15:0] unit_count_q;
 
+  // The counters are read from axi_clk, so they reset from the registered
+  // copy of the reset. No result transfers at the edge after the release,
+  // when the copy is still low, because valid_q is still clear then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!count_rst_n) begin
       pic_count_q  <= '0;
       unit_count_q <= '0;
     end
