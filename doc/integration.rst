@@ -139,8 +139,10 @@ refinement continues on the block's shadowed settings. The interface
 specification gives the first accepted transfer after each reset.
 
 Each reset port is bounded to one period of its clock into its
-synchronizer and the gating behind it. During scan shift the tester holds
-both resets released.
+synchronizer and the gating behind it. The registers that one domain reads
+from the other reset from a copy of the synchronized reset registered on
+their own clock, so the paths from that copy are timed as synchronous
+paths. During scan shift the tester holds both resets released.
 
 5 Pass-through bus
 ==================

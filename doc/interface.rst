@@ -238,9 +238,12 @@ spare bits.
 From the moment ``rst_n`` falls, ``is_ready``, ``org_ready``,
 ``ref_req_valid``, ``ref_rsp_ready`` and ``md_valid`` are low, whatever the
 clock does. Units in flight, footprints, original rows, results, STATUS and
-the counters are lost. The AXI4-Lite slave keeps working, LAMBDA and
-PIC_WIDTH keep their values, and STATUS, PIC_COUNT and UNIT_COUNT read zero
-while the core is in reset.
+the counters are lost. The AXI4-Lite slave keeps working, and LAMBDA and
+PIC_WIDTH keep their values. STATUS, PIC_COUNT and UNIT_COUNT change to
+zero, all bits together, at the first ``clk`` rising edge after ``rst_n``
+falls, or at the second where the fall comes within the setup time of the
+first. They take their values again at the third ``clk`` rising edge
+after ``rst_n`` rises, the edge at which a first descriptor can transfer.
 
 The synchronized reset releases at the second ``clk`` rising edge after
 ``rst_n`` rises. ``is_ready`` and ``org_ready`` are high in the cycle that
@@ -257,12 +260,14 @@ any access in progress: ``s_axi_awready``, ``s_axi_wready``,
 moment ``axi_rst_n`` falls. Refinement goes on with its shadow sets, so the
 units in flight and the rest of the current picture keep their settings; the
 next first unit loads the reset values unless they are written first.
-The synchronized reset releases at the second ``axi_clk`` rising edge after
-``axi_rst_n`` rises. A read offered from then on is taken at the third
-edge, and a write at the fourth (section 3.1). LAMBDA and PIC_WIDTH return
-to their reset values at the first ``axi_clk`` rising edge at which
-``axi_rst_n`` is low, so a first unit accepted before that edge loads the
-values from before the reset.
+LAMBDA and PIC_WIDTH return to their reset values, all bits together, at
+the second ``axi_clk`` rising edge after ``axi_rst_n`` falls, or at the
+third where the fall comes within the setup time of the first. This holds
+also for a pulse that spans no ``axi_clk`` edge. A first unit whose
+descriptor transfers at that edge or earlier loads the values from before
+the reset. The synchronized reset releases at the second ``axi_clk``
+rising edge after ``axi_rst_n`` rises. A read offered from then on is
+taken at the third edge, and a write at the fourth (section 3.1).
 
 6 Throughput
 ============

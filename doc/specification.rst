@@ -421,6 +421,17 @@ synchronized reset synchronously, or have no reset where the value is
 written before use. Every valid and ready output is gated by its domain's
 synchronized reset.
 
+The synchronized reset falls at any moment, so a register that took it at
+the edge where it falls could reset some bits and keep others. Each
+``spr_reset_sync`` therefore also gives a copy of its output registered on
+its own clock. The registers and read values that the other domain samples
+reset from that copy, or are gated by it, so that they change on reset at
+an edge of their own clock, all bits together. These are LAMBDA, PIC_WIDTH
+and the RANGE_ERR clear on ``axi_clk``, and RANGE_ERR, the two counters
+and the read values of STATUS, PIC_COUNT and UNIT_COUNT on ``clk``. The
+BUSY bit is a register of its own without reset, which follows the count
+of units in flight at every edge.
+
 The modes are listed below.
 
 ====== ===================================== ===============================
@@ -439,7 +450,10 @@ for register groups with enables.
 
 All units run on ``clk`` except the AXI4-Lite part of ``spr_axi_regs``.
 Every unit has ports ``clk`` and ``rst_n``, where ``rst_n`` is the
-synchronized reset of its domain, used synchronously. The top gates the
+synchronized reset of its domain, used synchronously. ``spr_result``
+also takes the registered copy of the core reset (``count_rst_n``), and
+``spr_axi_regs`` takes both registered copies (``status_rst_n``,
+``settings_rst_n``) in place of the core reset. The top gates the
 valid and ready outputs with the synchronized resets. Arrays over engines
 are packed, engine 0 in the lowest element.
 
