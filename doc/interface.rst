@@ -64,7 +64,8 @@ Port                  Dir   Width Clock       Function
 The ``s_axi`` ports carry no AxPROT, since the block has no protection
 levels. A transfer on a valid/ready link happens at a rising edge of its
 clock where both are high. The block never lowers a valid it has raised
-until the transfer, and never changes the data under it.
+until the transfer, and never changes the data under it. Its partners must
+do the same.
 
 2 Link formats
 ==============
@@ -153,7 +154,8 @@ reset.
 3 Registers
 ===========
 
-The registers are 32 bits wide at a 12-bit byte address. A write with an
+The registers are 32 bits wide at a 12-bit byte address. Address bits 1:0
+are ignored. A write with an
 unmapped or read-only address, or a read of an unmapped address, gets the
 SLVERR response (2'b10) and has no effect; a read of an unmapped address
 returns zero. Byte strobes apply to every writable field.
@@ -174,16 +176,21 @@ Offset Name         Access Reset       Fields
 
 LAMBDA and PIC_WIDTH belong to ``axi_clk`` and reset with ``axi_rst_n``.
 STATUS, PIC_COUNT and UNIT_COUNT belong to ``clk`` and reset with
-``rst_n``; they are read from ``axi_clk`` as levels. Both counters wrap at
-2^32. A PIC_WIDTH of zero is taken as one.
+``rst_n``; they are read from ``axi_clk`` as levels. A read returns the
+value before its edge. BUSY, UNIT_COUNT and PIC_COUNT change at the edge of
+the transfer that changes them. RANGE_ERR is set at the second ``clk`` edge
+after a clamped descriptor's transfer. A write of 1 clears it at the two
+``clk`` edges after its handshake, except where it is set at the same edge.
+Both counters wrap at 2^32. A PIC_WIDTH of zero is taken as one and reads
+back as zero.
 
 3.1 Access timing
 -----------------
 
 The slave takes a write only with both its address and its data. In the
-cycle after it has seen ``s_axi_awvalid`` and ``s_axi_wvalid`` both high
-with no response pending, it raises ``s_axi_awready`` and ``s_axi_wready``
-together for one cycle. The register changes at that handshake edge, and
+cycle after an edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+both high and ``s_axi_awready`` and ``s_axi_bvalid`` are both low, it
+raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. The register changes at that handshake edge, and
 ``s_axi_bvalid`` rises in the next cycle. ``s_axi_arready`` is high while
 no read response is pending, so a read is taken at the first edge at which
 ``s_axi_arvalid`` is high; the read data is taken at that edge and
@@ -275,4 +282,6 @@ taken at the third edge, and a write at the fourth (section 3.1).
 With both links and the fabric able to keep up, the block refines one CTU
 (16 units) every 4,500 cycles or so at four engines; the limit is 5,000.
 The workload run of the testbench prints ``FIGURE ctu_cycles N`` and
-``FIGURE engines N``.
+``FIGURE engines N``. It streams two pictures of 16 by 8 units with fabric
+latencies of 20 to 60 cycles, and takes the cycles between results N/4 and
+3N/4 of its N results, scaled to 16 units.

@@ -181,11 +181,12 @@ Wrappers              ``spr_sram_256x128``, ``spr_sram_256x64``,
 4.1 Unit life
 -------------
 
-A descriptor is accepted by ``spr_intake`` when a footprint, a tag and a
-place in the target engine's queue are free (section 4.6). The unit gets the
+A descriptor is accepted at its transfer on the descriptor link. Intake
+holds it in its register until a footprint, a tag and a place in the target
+engine's queue are free (section 4.6). The unit gets the
 next tag (a 5-bit sequence number), the lowest free footprint and the engine
-``n mod NUM_ENGINES``, where ``n`` counts accepted units since reset. The 16
-blocks of the footprint are requested at once. The unit's original rows
+``n mod NUM_ENGINES``, where ``n`` counts accepted units since reset.
+``spr_fetch`` requests one footprint at a time. The unit's original rows
 arrive separately on the original link, in the same unit order, and go to
 the same engine's region of the original buffer.
 
@@ -302,14 +303,17 @@ neighbours, which costs about 540 cycles a link, and are not offered.
 ----------------
 
 The block holds at most 16 units in flight, from acceptance to the result
-transfer. Intake stops accepting descriptors when any of these is true:
+transfer. ``is_ready`` is low while intake holds a descriptor, and intake
+holds it while any of these is true:
 
 * no footprint is free (16 footprints);
 * 16 units are in flight (reorder entries);
 * the target engine's queue is full;
 * the last descriptor taken is a picture's first unit and the shadow set
   that it would load still has units in flight; the descriptor waits in
-  intake's register until the set is free.
+  intake's register until the set is free;
+* ``spr_fetch`` has not yet offered the last block request of the previous
+  footprint.
 
 A long ``md_ready`` low therefore holds the block without loss.
 
@@ -318,7 +322,7 @@ A long ``md_ready`` low therefore holds the block without loss.
 
 The settings that refinement uses (LAMBDA and PIC_WIDTH) are copied from
 the registers into one of two shadow sets when a picture's first unit is
-accepted. The sets alternate by picture, and every unit carries the index
+accepted (at its transfer, also when it then waits for its set). The sets alternate by picture, and every unit carries the index
 of its set. A set is reloaded only when no unit that uses it is in flight,
 so units of the previous picture keep their own lambda.
 

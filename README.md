@@ -150,6 +150,11 @@ figures rest on the typical-only SRAM timing views and are estimates.
 | `axi_clk` against `clk` | within the 20 ps port skew | 0.8, 3.7, 5.6 ps at SS, TT, FF (run 21) | every clock cell and wire unchanged (run 18) | `make clock-report`, sign-off frozen |
 | Cells | about 50,000 planned | 134,334 synthesized, 158,530 placed | the same | sign-off size and placement |
 
+The cycles per CTU (4,515, and 6,714 at three engines) come from the
+testbench's workload run: two pictures of 16 by 8 units, fabric latencies
+of 20 to 60 cycles, and the cycles between results N/4 and 3N/4 scaled to
+16 units.
+
 ## Open
 
 - Release 1.1 has no release runs and no whole sign-off run of its ECO
