@@ -63,6 +63,7 @@ module spr_axi_regs #(
   // the ready is raised for the next cycle, so the write itself runs from
   // registers. The master holds them until the handshake.
   logic        write_ready_q;
+  logic        write_commit_q;
   logic [9:0]  write_address_q;
   logic [31:0] write_data_q;
   logic [3:0]  write_strobe_q;
@@ -81,12 +82,14 @@ module spr_axi_regs #(
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      write_ready_q <= 1'b0;
-      bvalid_q      <= 1'b0;
-      bresp_q       <= OKAY;
+      write_ready_q  <= 1'b0;
+      write_commit_q <= 1'b0;
+      bvalid_q       <= 1'b0;
+      bresp_q        <= OKAY;
     end
     else begin
-      write_ready_q <= ~write_ready_q & ~bvalid_q & s_axi_awvalid & s_axi_wvalid;
+      write_ready_q  <= ~write_ready_q & ~bvalid_q & s_axi_awvalid & s_axi_wvalid;
+      write_commit_q <= write_transfer;
       if (write_transfer) begin
         bvalid_q <= 1'b1;
         bresp_q  <= write_mapped ? OKAY : SLVERR;
@@ -107,8 +110,12 @@ module spr_axi_regs #(
 
   // Registers
   // They are sampled from clk, so they reset from the registered copy of the
-  // AXI reset. No write transfers at the edge after the release, when the
-  // copy is still low, because write_ready_q is still clear then.
+  // AXI reset, and LAMBDA and PIC_WIDTH take a write at the edge after its
+  // handshake. An AXI reset that falls just before the handshake edge then
+  // drops the write in write_commit_q alone, where acting on it in every bit
+  // could split the bits. The clear is one bit, so it may see the reset at
+  // once. No write reaches them at the edge after the release, when the copy
+  // is still low.
   always_ff @(posedge axi_clk) begin
     if (!settings_rst_n) begin
       lambda_q <= 32'h0004_0000;
@@ -117,19 +124,19 @@ module spr_axi_regs #(
     end
     else begin
       clear_q <= 1'b0;
-      if (write_transfer & (write_address_q == LAMBDA)) begin
+      if (write_commit_q & (write_address_q == LAMBDA)) begin
         for (int byte_index = 0; byte_index < 4; byte_index++) begin
           if (write_strobe_q[byte_index])
             lambda_q[8 * byte_index +: 8] <= write_data_q[8 * byte_index +: 8];
         end
       end
-      if (write_transfer & (write_address_q == PIC_WIDTH)) begin
+      if (write_commit_q & (write_address_q == PIC_WIDTH)) begin
         if (write_strobe_q[0])
           width_q[7:0] <= write_data_q[7:0];
         if (write_strobe_q[1])
           width_q[8] <= write_data_q[8];
       end
-      if (write_transfer & (write_address_q == STATUS))
+      if (write_transfer & axi_rst_n & (write_address_q == STATUS))
         clear_q <= write_strobe_q[0] & write_data_q[0];
     end
   end
