@@ -126,8 +126,9 @@ set_input_delay {*}$axi_edge -min 0                [get_ports {scan_in[15]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous to clk. It reaches only the clear pins of its
-# synchronizer and the valid and ready gating behind it, and must do so
+# rst_n is asynchronous to clk. It reaches the clear pins of its
+# synchronizer and, through them, the valid and ready gating, the
+# synchronous resets and the registered copy of the reset, and must do so
 # within one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal at the synchronizer is met by its own release on the second clk
@@ -135,7 +136,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n is asynchronous to axi_clk and is bounded to one AXI period
-# into its synchronizer and the AXI valid and ready gating.
+# into its synchronizer and, through it, the AXI valid and ready gating,
+# the synchronous resets and the registered copy of the reset.
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 # Release is synchronous through the synchronizer, so assertion needs no
 # hold check.

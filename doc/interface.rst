@@ -190,12 +190,13 @@ back as zero.
 The slave takes a write only with both its address and its data. In the
 cycle after an edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 both high and ``s_axi_awready`` and ``s_axi_bvalid`` are both low, it
-raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. The register changes at that handshake edge, and
-``s_axi_bvalid`` rises in the next cycle. ``s_axi_arready`` is high while
-no read response is pending, so a read is taken at the first edge at which
-``s_axi_arvalid`` is high; the read data is taken at that edge and
-``s_axi_rvalid`` rises in the next cycle. One write and one read may be in
-progress at once.
+raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle.
+``s_axi_bvalid`` rises in the cycle after the handshake, and LAMBDA and
+PIC_WIDTH change at the edge that ends that cycle. ``s_axi_arready`` is
+high while no read response is pending, so a read is taken at the first
+edge at which ``s_axi_arvalid`` is high; the read data is taken at that
+edge and ``s_axi_rvalid`` rises in the next cycle. One write and one read
+may be in progress at once.
 
 4 Where requests meet
 =====================
@@ -206,11 +207,17 @@ listed below.
 ============================== ===============================================
 Case                           Outcome
 ============================== ===============================================
-AXI write and read of one      The read returns the value before the write.
-register at one edge
+AXI write of LAMBDA or         The read returns the value before the write.
+PIC_WIDTH, and a read of it at
+the handshake edge or the next
+edge
 AXI write of LAMBDA or         The shadow set takes the value before the
-PIC_WIDTH at the edge of a     write; the write counts from the next picture.
-first-unit acceptance
+PIC_WIDTH, and a first-unit    write; the write counts from the next picture.
+acceptance at the handshake
+edge or up to the next
+``axi_clk`` edge
+AXI write of STATUS and a read The read returns the value before the write.
+of it at one edge
 Write 1 to RANGE_ERR at the    The flag stays set, because the new range
 edge a clamped descriptor is   error follows the clear.
 accepted
@@ -247,9 +254,9 @@ From the moment ``rst_n`` falls, ``is_ready``, ``org_ready``,
 clock does. Units in flight, footprints, original rows, results, STATUS and
 the counters are lost. The AXI4-Lite slave keeps working, and LAMBDA and
 PIC_WIDTH keep their values. STATUS, PIC_COUNT and UNIT_COUNT change to
-zero, all bits together, at the first ``clk`` rising edge after ``rst_n``
-falls, or at the second where the fall comes within the setup time of the
-first. They take their values again at the third ``clk`` rising edge
+zero, all bits together, at the first or the second ``clk`` rising edge
+after ``rst_n`` falls, since the fall may take up to one period to reach
+the block's reset register (integration notes, section 4). They take their values again at the third ``clk`` rising edge
 after ``rst_n`` rises, the edge at which a first descriptor can transfer.
 
 The synchronized reset releases at the second ``clk`` rising edge after
@@ -268,11 +275,12 @@ moment ``axi_rst_n`` falls. Refinement goes on with its shadow sets, so the
 units in flight and the rest of the current picture keep their settings; the
 next first unit loads the reset values unless they are written first.
 LAMBDA and PIC_WIDTH return to their reset values, all bits together, at
-the second ``axi_clk`` rising edge after ``axi_rst_n`` falls, or at the
-third where the fall comes within the setup time of the first. This holds
-also for a pulse that spans no ``axi_clk`` edge. A first unit whose
-descriptor transfers at that edge or earlier loads the values from before
-the reset. The synchronized reset releases at the second ``axi_clk``
+the second or the third ``axi_clk`` rising edge after ``axi_rst_n`` falls,
+since the fall may take up to one period to reach the block's reset
+register. This holds also for a pulse that spans no ``axi_clk`` edge. A
+first unit whose descriptor transfers at that edge or earlier loads the
+values from before the reset. A write whose handshake the reset drops at
+the port has no effect. The synchronized reset releases at the second ``axi_clk``
 rising edge after ``axi_rst_n`` rises. A read offered from then on is
 taken at the third edge, and a write at the fourth (section 3.1).
 
