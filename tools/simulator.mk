@@ -53,3 +53,35 @@ reset-known:
 	  last=$$(grep -E '^KNOWN (PASS|FAIL)' $(KNOWN_DIR)/reset_known.log | tail -n 1); \
 	  echo "reset-known: $${last:-no verdict in $(KNOWN_DIR)/reset_known.log}"; \
 	  case "$$last" in "KNOWN PASS"*) [ $$status = 0 ] ;; *) false ;; esac
+
+# ----------------------------------------------------------------------------
+# Values that cross between the clock domains on reset
+# ----------------------------------------------------------------------------
+
+# Reset runs of the top testbench beside the domain check, which reads
+# registers inside the block and so stays out of the top testbench. A run
+# passes with both verdicts. DOMAIN_RTL names another copy of the RTL.
+DOMAIN_RTL  ?= $(wildcard rtl/*.sv)
+DOMAIN_DIR  ?= build/scripts/domain
+DOMAIN_RUNS  = +test=resets,+seed=1 +test=resets,+seed=2 +test=axi
+
+.PHONY: reset-domain
+reset-domain:
+	@mkdir -p $(DOMAIN_DIR)
+	@failed=0; \
+	  for run in $(DOMAIN_RUNS); do \
+	    name=$$(echo "$$run" | sed 's/+//g'); \
+	    log=$(DOMAIN_DIR)/$$name.log; \
+	    $(POPPY) sim $(DOMAIN_RTL) $(wildcard tb/models/*.v) -f tb/spr_tb.f tb/reset_domain_check.sv \
+	        tb/reset_domain_tb.sv --top reset_domain_tb --timescale 1ns/1ps --threads 2 --build-threads 2 \
+	        --cache $(DOMAIN_DIR)/cache $$(echo "$$run" | tr , ' ') +period_ns=0.889 > $$log 2>&1; \
+	    status=$$?; \
+	    bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    domain=$$(grep -E '^DOMAIN (PASS|FAIL)' $$log | tail -n 1); \
+	    printf '%-22s %s, %s\n' "$$name" "$${bench:-no bench verdict}" "$${domain:-no domain verdict}"; \
+	    case "$$status $$bench $$domain" in \
+	      "0 BENCH PASS DOMAIN PASS"*) ;; \
+	      *) grep -m 5 -E '^ERROR|: error:' $$log | sed 's/^/    /'; failed=$$((failed + 1)) ;; \
+	    esac; \
+	  done; \
+	  [ $$failed = 0 ]
