@@ -290,7 +290,7 @@ picture-routed: route
 ci: validate
 	@$(MAKE) --no-print-directory -j 2 -O bench-sources ci-layout
 
-ci-layout: place early bench-goals equiv check-floorplan
+ci-layout: place early bench-goals equiv check-floorplan reset-domain
 
 
 # ----------------------------------------------------------------------------
@@ -332,7 +332,7 @@ clock-report:
 	  done; \
 	  [ $$failed = 0 ]
 
-own-checks: scan-shift reset-known vt-mix clock-report check-floorplan
+own-checks: scan-shift reset-known reset-domain vt-mix clock-report check-floorplan
 
 # The command runs first and the own scripts after it, whatever it found.
 # Its verdict OPEN leaves the block not signed off, as the last line says,

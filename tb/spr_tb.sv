@@ -811,13 +811,118 @@ module spr_tb;
   // Resets in traffic
   // ==========================================================================
 
+  // The fall of rst_n at offset_ps after an axi_clk edge, with a read
+  // offered at that edge and so taken at the next. A fall in the second clk
+  // cycle makes the read's edge the first clk edge after the fall, and STATUS
+  // then still reads BUSY. After a fall in the first, the clk edge between
+  // has cleared the counters, and UNIT_COUNT reads zero.
+  task automatic core_reset_fall(input int offset_ps, input logic pulse, input int cycles);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic        aborted;
+    logic        late;
+    logic [11:0] address;
+    realtime     read_edge;
+
+    late    = offset_ps > period_ps;
+    address = late ? STATUS_ADDRESS : UNIT_COUNT_ADDRESS;
+    @(posedge axi_clk);
+    read_edge = $realtime + 2.0 * period_ns;
+    #(skew_ns);
+    if (late && accepted_since_reset == results_since_reset) begin
+      fail("no unit in flight at the core reset, so BUSY cannot be judged");
+    end
+    if (!late && results_since_reset == 0) begin
+      fail("no result since the last core reset, so the clear of UNIT_COUNT cannot be judged");
+    end
+
+    fork
+      u_axi.read(address, 1'b1, data, response, aborted);
+      begin
+        #((offset_ps - $rtoi(skew_ns * 1000.0 + 0.5)) / 1000.0);
+        rst_n = 1'b0;
+        if (pulse) begin
+          $display("core reset: 400 ps pulse at %t, %0d return beats outstanding, restart at unit %0d",
+                   $realtime, outstanding_beats, restart_unit);
+          #0.4;
+          rst_n = 1'b1;
+          core_reset_release(1'b0);
+        end else begin
+          $display("core reset: %0d cycles from %t, %0d return beats outstanding, restart at unit %0d",
+                   cycles, $realtime, outstanding_beats, restart_unit);
+        end
+      end
+    join
+
+    if (aborted || response !== OKAY
+        || $rtoi((u_axi.read_accept_time - read_edge) * 1000.0 + 0.5) != 0) begin
+      fail($sformatf("read of %h over the fall of rst_n taken at %t, expected %t, response %b, aborted %b",
+                     address, u_axi.read_accept_time, read_edge, response, aborted));
+    end else if (late && data !== 32'h2 && data !== 32'h3) begin
+      fail($sformatf("STATUS read at the first clk edge after the fall of rst_n returns %h, expected BUSY from before the edge",
+                     data));
+    end else if (!late && data !== 32'h0) begin
+      fail($sformatf("UNIT_COUNT read at the second clk edge after the fall of rst_n returns %h, expected zero", data));
+    end
+  endtask
+
+  // The first unit and row transfer at the third edge after the release.
+  // With a read, STATUS is read at the first axi_clk edge after that edge
+  // and gives BUSY.
+  task automatic core_reset_release(input logic with_read);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic        aborted;
+    realtime     read_edge;
+
+    read_edge = 0.0;
+    fork
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+        @(posedge clk);
+        if (edge_number < 3 && (is_ready !== 1'b0 || org_ready !== 1'b0)) begin
+          fail($sformatf("edge %0d after core reset release: is_ready %b org_ready %b, expected low",
+                         edge_number, is_ready, org_ready));
+        end
+        if (edge_number == 3 && !(is_valid === 1'b1 && is_ready === 1'b1
+                                  && org_valid === 1'b1 && org_ready === 1'b1)) begin
+          fail($sformatf("third edge after core reset release: is_valid %b is_ready %b org_valid %b org_ready %b",
+                         is_valid, is_ready, org_valid, org_ready));
+        end
+      end
+      if (with_read) begin
+        @(posedge clk);
+        @(posedge clk);
+        if (!edge_is_axi) begin
+          @(posedge clk);
+        end
+        read_edge = $realtime + 2.0 * period_ns;
+        #(skew_ns);
+        u_axi.read(STATUS_ADDRESS, 1'b1, data, response, aborted);
+      end
+    join
+
+    if (with_read) begin
+      if (aborted || response !== OKAY
+          || $rtoi((u_axi.read_accept_time - read_edge) * 1000.0 + 0.5) != 0) begin
+        fail($sformatf("STATUS read after the core reset release taken at %t, expected %t, response %b, aborted %b",
+                       u_axi.read_accept_time, read_edge, response, aborted));
+      end else if (data !== 32'h2) begin
+        fail($sformatf("STATUS read at the first axi_clk edge after the third clk edge after the release returns %h, expected BUSY",
+                       data));
+      end
+    end
+  endtask
+
   // The partners restart with the block. After a long reset traffic starts
   // again at the first unit of the interrupted picture, whose settings are
   // written while the core is in reset. A pulse leaves no time for that, so
   // traffic then starts at the last picture whose settings were written.
+  // The long reset falls in the second clk cycle of an axi_clk cycle and
+  // the pulse in the first, so that the read over the fall sees both sides
+  // of the first clk edge.
   task automatic core_reset(input logic pulse, input int cycles);
-    int          restart_picture;
-    int          delay_ps;
+    int restart_picture;
+    int offset_ps;
 
     wait (programmed_picture >= 0);
     settings_enable = 1'b0;
@@ -828,22 +933,13 @@ module spr_tb;
 
     if (pulse) begin
       // keep the release clear of the next edge
-      delay_ps = 20 + random_below(period_ps - 40);
-      if (delay_ps + 400 > period_ps - 20 && delay_ps + 400 < period_ps + 20) begin
-        delay_ps -= 60;
+      offset_ps = $rtoi(skew_ns * 1000.0) + 20 + random_below(period_ps - $rtoi(skew_ns * 1000.0) - 40);
+      if (offset_ps + 400 > period_ps - 20 && offset_ps + 400 < period_ps + 20) begin
+        offset_ps -= 60;
       end
-      @(posedge clk);
-      #(delay_ps / 1000.0);
-      rst_n = 1'b0;
-      $display("core reset: 400 ps pulse at %t, %0d return beats outstanding, restart at unit %0d",
-               $realtime, outstanding_beats, restart_unit);
-      #0.4;
-      rst_n = 1'b1;
+      core_reset_fall(offset_ps, 1'b1, 0);
     end else begin
-      random_phase(20);
-      rst_n = 1'b0;
-      $display("core reset: %0d cycles from %t, %0d return beats outstanding, restart at unit %0d",
-               cycles, $realtime, outstanding_beats, restart_unit);
+      core_reset_fall(period_ps + 20 + random_below(period_ps - 40), 1'b0, cycles);
       register_check(STATUS_ADDRESS, 32'h0, "STATUS in core reset");
       register_check(PIC_COUNT_ADDRESS, 32'h0, "PIC_COUNT in core reset");
       register_check(UNIT_COUNT_ADDRESS, 32'h0, "UNIT_COUNT in core reset");
@@ -853,29 +949,52 @@ module spr_tb;
       wait_cycles(cycles);
       random_phase(20);
       rst_n = 1'b1;
+      core_reset_release(1'b1);
     end
 
-    // the first unit and row transfer at the third edge after the release
-    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
-      @(posedge clk);
-      if (edge_number < 3 && (is_ready !== 1'b0 || org_ready !== 1'b0)) begin
-        fail($sformatf("edge %0d after core reset release: is_ready %b org_ready %b, expected low",
-                       edge_number, is_ready, org_ready));
-      end
-      if (edge_number == 3 && !(is_valid === 1'b1 && is_ready === 1'b1
-                                && org_valid === 1'b1 && org_ready === 1'b1)) begin
-        fail($sformatf("third edge after core reset release: is_valid %b is_ready %b org_valid %b org_ready %b",
-                       is_valid, is_ready, org_valid, org_ready));
-      end
-    end
     #(skew_ns);
     settings_enable = 1'b1;
   endtask
 
-  // Refinement goes on through an AXI reset. The next first unit is held
-  // until the registers are written again, and a read is left waiting on
-  // s_axi_rready when the reset falls.
-  task automatic axi_reset(input logic pulse, input int cycles);
+  function automatic logic near_middle_edge(input int offset_ps);
+    return offset_ps > period_ps - 20 && offset_ps < period_ps + 20;
+  endfunction
+
+  // Fall of a 400 ps AXI pulse, after an axi_clk edge, kept clear of the
+  // clk edges. A spanning pulse ends after the next axi_clk edge.
+  function automatic int axi_pulse_offset(input int earliest_ps, input logic span);
+    int offset_ps;
+    if (span) begin
+      return 2 * period_ps - 380 + random_below(360);
+    end
+    do begin
+      offset_ps = earliest_ps + random_below(2 * period_ps - earliest_ps - 420);
+    end while (near_middle_edge(offset_ps) || near_middle_edge(offset_ps + 400));
+    return offset_ps;
+  endfunction
+
+  // Units in flight, and no first unit offered. The next first unit is
+  // held until the registers are written again after the AXI reset.
+  task automatic hold_next_picture(input int in_flight);
+    settings_enable = 1'b0;
+    settle();
+    wait (!settings_writing);
+    while (accepted_since_reset - results_since_reset < in_flight || u_source.descriptor[descriptor_index][52]) begin
+      settle();
+    end
+    hold_first = 1'b1;
+    settle();
+  endtask
+
+  task automatic release_next_picture();
+    programmed_picture = -1;
+    hold_first         = 1'b0;
+    settings_enable    = 1'b1;
+  endtask
+
+  // Refinement goes on through an AXI reset, and a read is left waiting on
+  // s_axi_rready when the reset falls
+  task automatic axi_reset(input logic pulse, input int cycles, input logic span);
     logic [31:0] data;
     logic [1:0]  response;
     logic        aborted;
@@ -883,16 +1002,9 @@ module spr_tb;
     realtime     third_edge;
     int          results_before;
     int          accepted_before;
+    int          offset_ps;
 
-    // units in flight, and no first unit offered
-    settings_enable = 1'b0;
-    settle();
-    wait (!settings_writing);
-    while (accepted_since_reset - results_since_reset < 4 || u_source.descriptor[descriptor_index][52]) begin
-      settle();
-    end
-    hold_first = 1'b1;
-    settle();
+    hold_next_picture(4);
 
     fork
       begin
@@ -906,13 +1018,19 @@ module spr_tb;
       begin
         wait (s_axi_rvalid === 1'b1);
         @(posedge axi_clk);
-        @(posedge clk);
-        #((20 + random_below(period_ps - 40)) / 1000.0);
+        if (pulse) begin
+          offset_ps = axi_pulse_offset(20, span);
+        end else begin
+          do begin
+            offset_ps = 20 + random_below(2 * period_ps - 40);
+          end while (near_middle_edge(offset_ps));
+        end
+        #(offset_ps / 1000.0);
         results_before  = result_index;
         accepted_before = accepted_since_reset;
         axi_rst_n = 1'b0;
         if (pulse) begin
-          $display("axi reset: 400 ps pulse at %t", $realtime);
+          $display("axi reset: 400 ps pulse at %t%s", $realtime, span ? " over an axi_clk edge" : "");
           #0.4;
         end else begin
           $display("axi reset: %0d cycles from %t", cycles, $realtime);
@@ -952,9 +1070,92 @@ module spr_tb;
     end
     register_check(pulse ? LAMBDA_ADDRESS : PIC_WIDTH_ADDRESS, value, "register written after AXI reset");
 
-    programmed_picture = -1;
-    hold_first         = 1'b0;
-    settings_enable    = 1'b1;
+    release_next_picture();
+  endtask
+
+  // An AXI reset pulse falls after the slave has raised its write readies,
+  // so the handshake falls due at the first axi_clk edge after the fall.
+  // The master is on a later reset and keeps both valids up through that
+  // edge. The slave must neither take nor answer the write, and the
+  // register reads its reset value afterwards.
+  task automatic axi_reset_cut_write(input logic span);
+    logic [11:0] address;
+    logic [11:0] other;
+    logic [31:0] reset_value;
+    logic [31:0] other_reset;
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic        aborted;
+    logic        watching;
+    int          skew_ps;
+    int          offset_ps;
+
+    hold_next_picture(0);
+
+    address     = random_below(256) < 128 ? LAMBDA_ADDRESS : PIC_WIDTH_ADDRESS;
+    other       = address == LAMBDA_ADDRESS ? PIC_WIDTH_ADDRESS : LAMBDA_ADDRESS;
+    reset_value = address == LAMBDA_ADDRESS ? LAMBDA_RESET : PIC_WIDTH_RESET;
+    other_reset = address == LAMBDA_ADDRESS ? PIC_WIDTH_RESET : LAMBDA_RESET;
+    do begin
+      value = address == LAMBDA_ADDRESS ? 32'(random_below(1 << 24)) : 32'(1 + random_below(480));
+    end while (value == reset_value);
+    skew_ps   = $rtoi(skew_ns * 1000.0 + 0.5);
+    offset_ps = axi_pulse_offset(skew_ps + 20, span);
+
+    u_axi.late_reset = 1'b1;
+    fork
+      u_axi.write(address, value, 4'hF, response, aborted);
+
+      // valids offered after this edge and seen at the next
+      begin
+        @(posedge axi_clk);
+        @(posedge axi_clk);
+        #(skew_ns);
+        if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) begin
+          fail("write readies low before the AXI reset, so no handshake falls due after it");
+        end
+        #((offset_ps - skew_ps) / 1000.0);
+        axi_rst_n = 1'b0;
+        $display("axi reset: 400 ps pulse at %t over a write of %h to %h%s",
+                 $realtime, value, address, span ? ", ending after the handshake edge" : "");
+        #0.4;
+        axi_rst_n = 1'b1;
+      end
+
+      begin
+        wait (axi_rst_n === 1'b0);
+        @(posedge axi_clk);
+        if (s_axi_awvalid !== 1'b1 || s_axi_wvalid !== 1'b1) begin
+          fail("write valids dropped before the first axi_clk edge after the fall of axi_rst_n");
+        end
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0) begin
+          fail($sformatf("write handshake at the first axi_clk edge after the fall of axi_rst_n: awready %b wready %b bvalid %b",
+                         s_axi_awready, s_axi_wready, s_axi_bvalid));
+        end
+      end
+    join
+    u_axi.late_reset = 1'b0;
+    if (!aborted) begin
+      fail($sformatf("write of %h to %h over the fall of axi_rst_n was answered with %b", value, address, response));
+    end
+
+    // no response until both registers have been read back
+    watching = 1'b1;
+    fork
+      begin
+        register_check(address, reset_value, "register after a write cut off by the AXI reset");
+        register_check(other, other_reset, "other register after a write cut off by the AXI reset");
+        watching = 1'b0;
+      end
+      while (watching) begin
+        @(posedge axi_clk);
+        if (s_axi_bvalid !== 1'b0) begin
+          fail("write response after a write cut off by the AXI reset");
+        end
+      end
+    join
+
+    release_next_picture();
   endtask
 
   // ==========================================================================
@@ -1043,6 +1244,8 @@ module spr_tb;
   endtask
 
   task automatic test_resets();
+    logic span;
+
     append_case("backpressure");
     append_case("backpressure");
     append_case("backpressure");
@@ -1065,15 +1268,21 @@ module spr_tb;
 
     // AXI reset in traffic
     wait_results(result_index + 20 + random_below(10));
-    axi_reset(1'b0, 600 + random_below(400));
+    axi_reset(1'b0, 600 + random_below(400), 1'b0);
 
     // core reset pulse
     wait_results(result_index + 10 + random_below(10));
     core_reset(1'b1, 0);
 
-    // AXI reset pulse
+    // AXI reset pulses, one over an axi_clk edge and one between two, in
+    // either order
+    span = random_below(256) >= 128;
     wait_results(result_index + 10 + random_below(10));
-    axi_reset(1'b1, 0);
+    axi_reset(1'b1, 0, span);
+
+    // a write cut off by an AXI reset pulse
+    wait_results(result_index + 10 + random_below(10));
+    axi_reset_cut_write(!span);
 
     finish_traffic();
     check_counters("resets");

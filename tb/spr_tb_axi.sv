@@ -45,6 +45,10 @@ module spr_tb_axi (
   int      rready_delay;
   real     skew_ns;
 
+  // A master on a later reset keeps its valids up across the fall of
+  // axi_rst_n and drops the access a skew after the next axi_clk edge
+  logic    late_reset;
+
   initial begin
     s_axi_awvalid     = 1'b0;
     s_axi_awaddr      = '0;
@@ -64,6 +68,7 @@ module spr_tb_axi (
     bready_delay      = 0;
     rready_delay      = 0;
     skew_ns           = 0.2;
+    late_reset        = 1'b0;
   end
 
   always @(negedge axi_rst_n) begin
@@ -73,6 +78,15 @@ module spr_tb_axi (
   // --------------------------------------------------------------------------
   // Write
   // --------------------------------------------------------------------------
+
+  // Next edge, or the fall of the reset
+  task automatic wait_edge();
+    if (late_reset) begin
+      @(posedge axi_clk);
+    end else begin
+      @(posedge axi_clk or negedge axi_rst_n);
+    end
+  endtask
 
   // The address and data are offered together. Signals change a skew
   // after the edge, because a process resumed by an edge races the
@@ -108,7 +122,7 @@ module spr_tb_axi (
     s_axi_bready  = delay == 0;
 
     while (!response_done) begin
-      @(posedge axi_clk or negedge axi_rst_n);
+      wait_edge();
       if (!axi_rst_n || reset_epoch != epoch) begin
         aborted = 1'b1;
         break;
@@ -137,6 +151,9 @@ module spr_tb_axi (
     end
 
     if (aborted) begin
+      if (late_reset) begin
+        #(skew_ns);
+      end
       s_axi_awvalid = 1'b0;
       s_axi_wvalid  = 1'b0;
       s_axi_bready  = 1'b0;
@@ -182,7 +199,7 @@ module spr_tb_axi (
     s_axi_rready  = delay == 0;
 
     while (!data_done) begin
-      @(posedge axi_clk or negedge axi_rst_n);
+      wait_edge();
       if (!axi_rst_n || reset_epoch != epoch) begin
         aborted = 1'b1;
         break;
@@ -206,6 +223,9 @@ module spr_tb_axi (
     end
 
     if (aborted) begin
+      if (late_reset) begin
+        #(skew_ns);
+      end
       s_axi_arvalid = 1'b0;
       s_axi_rready  = 1'b0;
     end else begin
