@@ -252,3 +252,45 @@ The findings and their coverage are listed below.
        between the clocks with the 20 ps port-skew allowance.
      - Sign-off timing of run 14 at FF; whole sign-off run 15.
      - passes
+   * - R24
+     - ``axi_rst_n`` falls a few ps before an ``axi_clk`` edge. The
+       synchronous reset of LAMBDA, PIC_WIDTH and the STATUS clear reaches
+       some of their flops inside that edge's setup window, so PIC_WIDTH
+       can hold 504 or 352 for one cycle, and a first unit accepted then
+       refines its whole picture with it. The read values of STATUS and
+       the counters were gated by the asynchronous core reset in the same
+       way.
+     - Serious
+     - Registers and read values that the other domain samples reset
+       from, or are gated by, a copy of the synchronized reset registered
+       on their own clock. BUSY is a register without reset. Interface 5.1
+       and 5.2 give the edges.
+     - ``make reset-domain``: the reset and AXI runs of the testbench
+       with a check that the reset inputs and read values change only at
+       a rising edge of their own clock and at the stated edges, and that
+       no result, range event or write meets a copy that is still low.
+       Resets run: reads across the fall and after the release.
+     - passes
+   * - R25
+     - With R24's fix alone, a write handshake at the first ``axi_clk``
+       edge after the fall of ``axi_rst_n`` is dropped at the port but
+       written inside, and a first unit accepted before the reset values
+       return loads a LAMBDA that was never written.
+     - Moderate
+     - LAMBDA and PIC_WIDTH take a write at the edge after its handshake,
+       through one flop that the AXI reset clears. The one-bit STATUS
+       clear sees the reset directly.
+     - Resets run: a write held across the fall of ``axi_rst_n`` gets no
+       handshake or response and leaves the reset values;
+       ``make reset-domain`` checks that the settings hold until the
+       second edge.
+     - passes
+   * - R26
+     - The fall of a reset may take up to one period to reach the
+       registered copy, so the edge at which the values change on reset
+       is not fixed by the setup window alone.
+     - Minor
+     - Interface 5.1 and 5.2 give the edge as one of two.
+     - Resets run at random phases. A zero-delay simulation gives only
+       the earlier edge, so the later one is not exercised.
+     - passes
