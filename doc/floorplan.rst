@@ -231,8 +231,8 @@ timing from the block's Liberty views.
 ======
 
 The flip-flops are swapped to ``SDFHx1`` after the floorplan and stitched
-by location after the first global placement into 16 chains of 2,246 or
-2,247 flops. Each flop inverts, since ``SDFHx1`` has only an inverted
+by location after the first global placement into 16 chains of 2,247 or
+2,248 flops. Each flop inverts, since ``SDFHx1`` has only an inverted
 output. From release 1.1 the chains keep the flops of each clock gate
 together: a flop takes the centroid of its gate's flops as its place
 (unless it lies over 25 um from it), the 16 bands of height and the order
@@ -240,7 +240,7 @@ west to east go by that place, and within a gate the chain walks to the
 nearest flop not yet visited. Most hops then join two flops on one leaf
 of the clock tree, which seldom need a hold buffer: in run 35, 29,226 of
 the 35,934 hops, against 6,728 in release 1.0, and 2,099 hold buffers on
-scan hops against 9,637 (``runs/area_recovery.rst``). Chain 15 starts with the 128 ``axi_clk`` flops, then a lockup
+scan hops against 9,637 (``runs/area_recovery.rst``). Chain 15 starts with the 130 ``axi_clk`` flops, then a lockup
 latch (``DLLx1``), then ``clk`` flops, so ``scan_in[15]`` is timed to
 ``axi_clk``. The four reset synchronizer flops have no scan, because ASAP7
 has no scan flop with an asynchronous reset.

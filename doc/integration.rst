@@ -158,9 +158,10 @@ block.
 6 Scan
 ======
 
-The block's 35,950 scan flops (``SDFHx1``, which has only an inverted
-output) are stitched by location into 16 chains of 2,246 or 2,247 flops from ``scan_in[i]`` to
-``scan_out[i]``. Chain 15 starts with the 128 ``axi_clk`` flops, passes a
+The block's 35,954 scan flops (``SDFHx1``, which has only an inverted
+output) are stitched by location into 16 chains of 2,247 or 2,248 flops
+from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 starts with the 130
+``axi_clk`` flops, passes a
 lockup latch (``DLLx1``) and goes on through ``clk`` flops, so
 ``scan_in[15]`` is timed to ``axi_clk``. Each chain inverts at every flop.
 The four reset synchronizer flops have no scan, since the kit has no scan
