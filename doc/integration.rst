@@ -24,13 +24,14 @@ Release 1.0.1 (commit 209656d) changes nothing that these notes give: its
 release runs 23 and 24 rebuilt both databases from a clean clone and
 passed with the same figures (``runs/signoff_release_101.rst``).
 
-Release 1.1, the area and power recovery, is not yet marked. It keeps the
-RTL, outline, pins, macro places and power grid of release 1.0 and
-changes the scan chain order and the hold repair, so its cells, clock
+The current layout is not a release. It keeps the outline, pins, macro
+places and power grid of release 1.0, takes the flow of the area and
+power recovery (scan chains by clock gate, hold repair with delay cells)
+and the RTL with the reset mend (section 4), so its cells, clock
 insertion, power and views differ. Its figures are given below beside
-release 1.0's. Its closed database passed every check of the sign-off
-command that ran to its end in the whole run 46, and its cell area misses
-the release's own goal of 25,440 um2 (``runs/signoff_11.rst``).
+release 1.0's. Its ECO database passed 28 checks of the sign-off command
+in the whole run 50 and missed the recovery's own goals of power, leakage
+and cell area (``runs/reset_domains.rst``).
 
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks
@@ -102,18 +103,19 @@ setup and 8 ps hold uncertainty of each clock.
 
 The chip must balance each clock port to the block's insertion delay,
 which is the mean arrival at the block's registers. The figures of the
-closed database, from ``make clock-report`` after the whole sign-off runs
-46 (release 1.1) and 21 (release 1.0), are listed below. The ECO keeps
-every clock cell and wire, so they hold for both databases of a release.
-Release 1.1's insertion delay is 11 to 20 ps longer than release 1.0's.
+current layout, from ``make clock-report`` after the whole sign-off run 50
+of its ECO database, and of release 1.0, after run 21, are listed below.
+The ECO keeps every clock cell and wire, so they hold for both databases
+of a layout. The current layout's insertion delay is 19 to 28 ps shorter
+than release 1.0's.
 
 ======== ======== ============ ============ ============ =============
-Release  Corner   ``clk`` (ps) ``axi_clk``  Difference   ``clk`` skew
+Layout   Corner   ``clk`` (ps) ``axi_clk``  Difference   ``clk`` skew
                                (ps)         (ps)         (ps)
 ======== ======== ============ ============ ============ =============
-1.1      SS       386.0        381.5        -4.5         23.2
-1.1      TT       291.6        285.5        -6.1         22.3
-1.1      FF       238.2        231.4        -6.8         23.2
+Run 50   SS       338.3        340.4        +2.1         28.0
+Run 50   TT       254.9        254.3        -0.6         22.6
+Run 50   FF       208.5        206.2        -2.2         21.1
 1.0      SS       365.8        365.0        -0.8         28.7
 1.0      TT       277.0        273.2        -3.7         22.0
 1.0      FF       227.2        221.6        -5.6         20.2
@@ -200,11 +202,9 @@ Workload                         66.1 us at 889 ps
 On the ECO database (runs 16 and 18) the sign-off command read 139.4 mW
 in all, with 1.06 mW of leakage, and the same drop.
 
-Release 1.1's closed database (run 46) reads 137.0 mW in all at TT on
-the same workload: 76.1 mW internal, 39.8 mW switching, 1.07 mW leakage,
-29.0 mW in the clock network and 43.2 mW in the SRAMs, with the same drop
-on both rails. Its ECO database read 136.65 mW with 1.03 mW of leakage in
-partial runs 36 and 48 (``runs/signoff_11.rst``).
+The current layout's ECO database (run 50) reads 138.76 mW in all at TT
+on the same workload, with 1.067 mW of leakage, and passes the drop
+limit (``runs/reset_domains.rst``).
 
 The static drop limit is 2% of the 0.7 V supply for each rail in all,
 block and SoC together. The block's own grid drops 1.51% (10.6 mV) on VDD
@@ -218,15 +218,15 @@ and bumps above the block.
 The cells of each database by threshold flavour are listed below, from
 each database's ``vt_mix.txt``, with the block's leakage from the ECO's
 report (the kit's Liberty at each corner, the SRAMs' typical views at
-both). Release 1.1's databases are those of run 45, and release 1.0's
+both). The current layout's databases are those of run 49, and release 1.0's
 those of runs 15 (closed) and 16 (ECO). The specification allows at most
 35% SLVT and asks for at least 30% RVT after recovery.
 
 ============== ================ ================ ============== ============= =============
 Database       RVT              LVT              SLVT           Leakage TT    Leakage SS
 ============== ================ ================ ============== ============= =============
-Closed, 1.1    115,298 (77.2%)  26,597 (17.8%)   7,373 (4.9%)   1.066 mW      2.157 mW
-ECO, 1.1       123,732 (82.9%)  21,590 (14.5%)   3,946 (2.6%)   1.036 mW      1.964 mW
+Closed, run 49 115,212 (77.4%)  25,410 (17.1%)   8,284 (5.6%)   1.107 mW      2.399 mW
+ECO, run 49    122,937 (82.6%)  21,399 (14.4%)   4,570 (3.1%)   1.074 mW      2.196 mW
 Closed, 1.0    119,792 (75.6%)  29,680 (18.7%)   9,058 (5.7%)   1.106 mW      2.409 mW
 ECO, 1.0       130,236 (82.2%)  23,362 (14.7%)   4,932 (3.1%)   1.068 mW      2.171 mW
 ============== ================ ================ ============== ============= =============

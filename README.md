@@ -12,16 +12,17 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 
 ![Routed layout](runs/routed.png)
 
-*The routed closed layout (the layout of run 15, which run 21 rebuilt byte
-for byte). Every standard cell is coloured by its unit: the registers and
-the cells that keep a unit's name by that name, and the logic between them,
-which synthesis names by number, by the nearest named cell over its signal
-nets (`scripts/unit_colours.py`). Engines 0 to 3 are green, yellow, cyan
-and magenta, the pass-through stages red, the register file dark green and
-the other units purple. The clock tree cells and the other cells reached
-only through clock, scan or wide nets, 6,348 in all, are left dark, as are
-fill and taps;
-the seven SRAMs are grey. Of the wiring only the clock trees are drawn.*
+*The routed closed layout of run 49, the layout of the reset mend, which
+the clean clone of run 50 rebuilt byte for byte. Every standard cell
+is coloured by its unit: the registers and the cells that keep a unit's
+name by that name, and the logic between them, which synthesis names by
+number, by the nearest named cell over its signal nets
+(`scripts/unit_colours.py`). Engines 0 to 3 are green, yellow, cyan and
+magenta, the pass-through stages red, the register file dark green and the
+other units purple. The clock tree cells and the other cells reached only
+through clock, scan or wide nets, 6,505 in all, are left dark, as are fill
+and taps; the seven SRAMs are grey. Of the wiring only the clock trees are
+drawn.*
 
 ## Status
 
@@ -108,7 +109,7 @@ changed from 1.0:
   the layout pictures is coloured by its unit.
 
 The layout pictures (`make picture`, `runs/placed.png` and
-`runs/routed.png`) come from the closed layout of run 15, which the ECO
+`runs/routed.png`) come from the closed layout of run 49, which the ECO
 database shares but for the cells' threshold flavours.
 
 RTL freeze: the RTL is frozen at commit 7e8f1b8. At freeze the block
