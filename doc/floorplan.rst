@@ -29,7 +29,10 @@ Core at 53%                                 63,700
 =========================================== ============
 
 The outline is provisional until RTL freeze and is set again from the
-frozen netlist by the same rule.
+frozen netlist by the same rule. The outline above is release 1.0's. The
+netlist with the reset mend is 60 um2 smaller after the scan swap, and
+the same rule gives it a core of 318.87 x 199.26 um in a die of 321.03 x
+201.42 um (*Reset mend between the clock domains*, section 3).
 
 2 Placement of the macros
 =========================

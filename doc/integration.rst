@@ -9,8 +9,8 @@ Elecampane-SPR integration notes
 1 Deliverables
 ==============
 
-The block is handed over as one flat hard macro of 321.462 x 201.690 um on
-ASAP7, with two databases of the same layout. The closed database is the
+The block is handed over as one flat hard macro on ASAP7, of 321.462 x
+201.690 um in release 1.0, with two databases of the same layout. The closed database is the
 signed-off layout as the flow builds it. The ECO database is the closed
 one after leakage recovery, which swapped cells to higher threshold
 flavours in place, and it is the product. Both carry the same ports,
@@ -24,8 +24,11 @@ Release 1.0.1 (commit 209656d) changes nothing that these notes give: its
 release runs 23 and 24 rebuilt both databases from a clean clone and
 passed with the same figures (``runs/signoff_release_101.rst``).
 
-The current layout is not a release. It keeps the outline, pins, macro
-places and power grid of release 1.0, takes the flow of the area and
+The current layout is not a release. Its outline is 321.030 x 201.420 um,
+which the floorplan's rule of 53% starting utilization sizes from the
+mended netlist, 0.432 um narrower and 0.270 um lower than release 1.0's;
+its pins keep their edges and order, and its macros their row and order.
+It takes the flow of the area and
 power recovery (scan chains by clock gate, hold repair with delay cells)
 and the RTL with the reset mend (section 4), so its cells, clock
 insertion, power and views differ. Its figures are given below beside
@@ -247,6 +250,6 @@ ECO.
   passes through an SRAM is an estimate.
 - ``scan_en`` has no timing arc in either view, because both modes hold it
   constant.
-- The Liberty area is the cells' area (34,630 um2 in release 1.1, 35,447
+- The Liberty area is the cells' area (34,658.5 um2 in the current layout, 35,447
   um2 in release 1.0), not the footprint, which is in the abstract.
 - Power and drop figures come from one workload run and are estimates.

@@ -222,6 +222,26 @@ The Liberty views give the block an area of 34,630.4 um2 against
 35,446.8 um2 in release 1.0; the outline, pins and abstract are
 unchanged.
 
+The views of the current layout, with the reset mend (run 56), were built
+by one ``make eco`` and one ``make handoff`` at ``THREADS=8`` on a new
+machine, in 8 minutes 23 seconds from an empty build folder to the ECO's
+views, while a whole sign-off run shared the machine. The flow rebuilt
+the DEF of run 49 byte for byte. Both checks passed, ``make
+handoff-fault`` failed on its three faults as it must, and
+``handoff_excerpt.rst`` now holds the excerpts of these views. The
+abstract is 321.030 x 201.420 um, since the floorplan sizes the outline
+from the mended netlist, and the Liberty views give an area of 34,658.5
+um2. The Vt mix of the two databases is given below.
+
+======== ================== ==================
+Flavour  Closed (run 56)    ECO (run 56)
+======== ================== ==================
+RVT      115,212 (77.4%)    122,937 (82.6%)
+LVT      25,410 (17.1%)     21,399 (14.4%)
+SLVT     8,284 (5.6%)       4,570 (3.1%)
+All      148,906            148,906
+======== ================== ==================
+
 6 Not checked
 =============
 
@@ -232,4 +252,6 @@ The following was not run:
 - The GDS and the netlist, which are copies of the database's files and
   are not compared with the LEF or the views.
 - The sign-off command on the hand-off files.
-- The sign-off command's whole run on the ECO database.
+- The sign-off command's whole run on the ECO database of the views of
+  run 45. The ECO database of the current layout had its whole run in
+  run 50, which ended on the goals alone (``reset_domains.rst``).

@@ -22,10 +22,10 @@ Views in ``build/handoff/closed``.
   database build/flow/layout
   vt mix of 6_final.odb
     flavour    cells    share
-    RVT      115298    77.2%
-    LVT       26597    17.8%
-    SLVT       7373     4.9%
-    all      149268
+    RVT      115212    77.4%
+    LVT       25410    17.1%
+    SLVT       8284     5.6%
+    all      148906
   vt mix: passed
 
 1.2 View check
@@ -34,10 +34,10 @@ Views in ``build/handoff/closed``.
 ::
 
   check: func.sdc           2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3372 lines read back
-  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.63 V 100.0 C
-  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.70 V 25.0 C
-  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.77 V 0.0 C
-  check: spr.lef            1115 pins, 321.462 x 201.690 um
+  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 34658.508 um2, 0.63 V 100.0 C
+  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 34658.508 um2, 0.70 V 25.0 C
+  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 34658.508 um2, 0.77 V 0.0 C
+  check: spr.lef            1115 pins, 321.030 x 201.420 um
   check views: passed in func mode
   check: shift.sdc          2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3355 lines read back
   check views: passed in shift mode
@@ -50,7 +50,7 @@ Views in ``build/handoff/closed``.
   MACRO spr
     FOREIGN spr 0 0 ;
     CLASS BLOCK ;
-    SIZE 321.462 BY 201.69 ;
+    SIZE 321.03 BY 201.42 ;
     (1115 PIN groups, OBS on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9)
 
 1.4 Liberty
@@ -64,7 +64,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 100.0;
     nom_voltage : 0.63;
     cell ("spr") {
-      area : 34630.355;
+      area : 34658.509;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -76,7 +76,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 25.0;
     nom_voltage : 0.70;
     cell ("spr") {
-      area : 34630.355;
+      area : 34658.509;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -88,7 +88,7 @@ Views in ``build/handoff/closed``.
     nom_temperature : 0.0;
     nom_voltage : 0.77;
     cell ("spr") {
-      area : 34630.355;
+      area : 34658.509;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -146,8 +146,8 @@ The three corners' files begin alike.
   set_clock_uncertainty -setup 27.0000 axi_clk
   set_clock_uncertainty -hold 8.0000 axi_clk
   set_propagated_clock [get_clocks {axi_clk}]
-  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
-  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_window.fill_q[5][10][9]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_window.fill_q[5][10][9]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
 
 2 ECO database
 ==============
@@ -162,10 +162,10 @@ Views in ``build/handoff/eco``.
   database build/eco
   vt mix of 6_final.odb
     flavour    cells    share
-    RVT      123732    82.9%
-    LVT       21590    14.5%
-    SLVT       3946     2.6%
-    all      149268
+    RVT      122937    82.6%
+    LVT       21399    14.4%
+    SLVT       4570     3.1%
+    all      148906
   vt mix: passed with the RVT floor
 
 2.2 View check
@@ -174,10 +174,10 @@ Views in ``build/handoff/eco``.
 ::
 
   check: func.sdc           2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3372 lines read back
-  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.63 V 100.0 C
-  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.70 V 25.0 C
-  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 34630.355 um2, 0.77 V 0.0 C
-  check: spr.lef            1115 pins, 321.462 x 201.690 um
+  check: spr_func_slow.lib  1113 pins, clocks axi_clk, clk, area 34658.508 um2, 0.63 V 100.0 C
+  check: spr_func_typ.lib   1113 pins, clocks axi_clk, clk, area 34658.508 um2, 0.70 V 25.0 C
+  check: spr_func_fast.lib  1113 pins, clocks axi_clk, clk, area 34658.508 um2, 0.77 V 0.0 C
+  check: spr.lef            1115 pins, 321.030 x 201.420 um
   check views: passed in func mode
   check: shift.sdc          2 clocks on axi_clk, clk, 1340 input and 876 output delays, 3355 lines read back
   check views: passed in shift mode
@@ -190,7 +190,7 @@ Views in ``build/handoff/eco``.
   MACRO spr
     FOREIGN spr 0 0 ;
     CLASS BLOCK ;
-    SIZE 321.462 BY 201.69 ;
+    SIZE 321.03 BY 201.42 ;
     (1115 PIN groups, OBS on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9)
 
 2.4 Liberty
@@ -204,7 +204,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 100.0;
     nom_voltage : 0.63;
     cell ("spr") {
-      area : 34630.355;
+      area : 34658.509;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -216,7 +216,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 25.0;
     nom_voltage : 0.70;
     cell ("spr") {
-      area : 34630.355;
+      area : 34658.509;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -228,7 +228,7 @@ Views in ``build/handoff/eco``.
     nom_temperature : 0.0;
     nom_voltage : 0.77;
     cell ("spr") {
-      area : 34630.355;
+      area : 34658.509;
       is_macro_cell : true;
       timing_model_type : extracted;
 
@@ -286,5 +286,5 @@ The three corners' files begin alike.
   set_clock_uncertainty -setup 27.0000 axi_clk
   set_clock_uncertainty -hold 8.0000 axi_clk
   set_propagated_clock [get_clocks {axi_clk}]
-  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
-  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_engine.u_window.fill_q[3][13][7]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_window.fill_q[5][10][9]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
+  set_input_delay 4000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_engine[3].u_engine.u_window.fill_q[5][10][9]$_DFFE_PP_/CLK}] [get_ports {is_data[0]}]
