@@ -32,9 +32,11 @@ It takes the flow of the area and
 power recovery (scan chains by clock gate, hold repair with delay cells)
 and the RTL with the reset mend (section 4), so its cells, clock
 insertion, power and views differ. Its figures are given below beside
-release 1.0's. Its ECO database passed 28 checks of the sign-off command
-in the whole run 50 and missed the recovery's own goals of power, leakage
-and cell area (``runs/reset_domains.rst``).
+release 1.0's. Its closed database passed every check of the sign-off
+command but the recovery's own goal of cell area in the whole run 55, and
+its ECO database passed 28 checks in the whole run 50 and missed the
+goals of power, leakage and cell area (``runs/reset_domains.rst``). The
+misses are listed as open, and neither database is signed off.
 
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks

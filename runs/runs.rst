@@ -67,16 +67,40 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 42  Routed, scan_en groups 160 149,546     +2.3       0            +10.6                     34,859       ``area_recovery.rst``
 43  Routed, scan hops at 12 ps 148,990     +3.8       0            +11.1  none         0     34,797       ``area_recovery.rst``
 44  Routed, scan_en groups 48  149,598     -0.9       -0.9         +12.5  none         0     34,934       ``area_recovery.rst``
-45  Hand-off views of 1.1     149,268     +4.0       0            +13.9  none         0     34,816       ``handoff.rst``
-46  Whole sign-off, 4 errors  149,268     +15.2      0            +12.5  none         0     34,816       ``signoff_11.rst``
-47  Audit checks again, PASS  149,268                                                       34,816       ``signoff_11.rst``
-48  ECO partial run, record   149,268     +10.4      0            +12.5  none         0     34,816       ``signoff_11.rst``
+45  Hand-off views of 1.1      149,268     +4.0       0            +13.9  none         0     34,816       ``handoff.rst``
+46  Whole sign-off, 4 errors   149,268     +15.2      0            +12.5  none         0     34,816       ``signoff_11.rst``
+47  Audit checks again, PASS   149,268                                                       34,816       ``signoff_11.rst``
+48  ECO partial run, record    149,268     +10.4      0            +12.5  none         0     34,816       ``signoff_11.rst``
+49  Routed, reset mend         148,906     +5.7       0            +16.3  none         0     34,844       ``reset_domains.rst``
+50  ECO sign-off, goals miss   148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
+51  Closed partial, cut off    148,906     +14.0      0            +13.8                     34,844       ``reset_domains.rst``
+52  Routed, ECO, rebuilt       148,906     +5.7       0            +16.3  none         0     34,844       ``reset_domains.rst``
+53  ECO power check            148,906                                                       34,844       ``reset_domains.rst``
+54  Whole sign-off, cut off    148,906                                                       34,844       ``reset_domains.rst``
+55  Whole sign-off, goals open 148,906     +14.0      0            +13.8  none         0     34,844       ``reset_domains.rst``
+56  Hand-off views, mended     148,906     +5.7       0            +16.3  none         0     34,844       ``handoff.rst``
+57  ECO partial run, record    148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of
 commit 28dd59a, was ended by a stop of the machine after at least 21
 checks had passed; its log and verdict were lost with the machine, and it
 is no sign-off. It must be run again.
+
+Run 49 is the flow of release 1.1 on the RTL with the reset mend; its
+WNS and hold are the flow's own at routing. Runs 52 and 56 rebuilt it
+from a clean build folder with the same report and DEF. Runs 50 and 51
+are sign-off runs of its ECO and closed databases, with the command's own
+slack; the records of run 50 and the whole of run 51 were lost with the
+machine (``reset_domains.rst``, sections 4 and 5). Run 53 is the
+command's power check alone on the ECO database of run 52. Run 54, the
+whole sign-off run of the closed database from a clean clone of commit
+3d344a7, was ended by a stop of the machine after 11 checks had passed;
+it is no sign-off. Run 55 is the same run again from the same commit on a
+new machine: every check passed but the area goal, which is listed as
+open, so it ended in ``SIGNOFF OPEN``, and the own scripts passed. Run 56 rebuilt the layout on a new machine for the
+hand-off views, and run 57 is a recording run of the sign-off command on
+its ECO database, beside run 55.
 
 The overflow and DRC of run 42 were not read before run 44, in the same
 build folder, overwrote its router log.

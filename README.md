@@ -13,7 +13,7 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 ![Routed layout](runs/routed.png)
 
 *The routed closed layout of run 49, the layout of the reset mend, which
-the clean clone of run 50 rebuilt byte for byte. Every standard cell
+the clean clones of runs 50 and 55 rebuilt byte for byte. Every standard cell
 is coloured by its unit: the registers and the cells that keep a unit's
 name by that name, and the logic between them, which synthesis names by
 number, by the nearest named cell over its signal nets
@@ -26,31 +26,61 @@ drawn.*
 
 ## Status
 
-**Release 1.1** (area and power recovery) is in progress and not marked.
-The flow at this commit is the flow of release 1.1, so `make route`,
-`make eco` and `make signoff` build its layout, not release 1.0's: the
-scan chains keep each clock gate's flops together, and hold repair may use
-the kit's delay cells. On the same netlist, outline, pins, macro places and
-power grid, its routed layout (runs 35, 38 and 46, equal byte for byte)
-has 149,268 cells and 25,686.7 um2 of cell area against 158,530 and
-26,503.2 um2, 4,475 hold buffers against 13,959, and 1.1% less wire
-(record `runs/area_recovery.rst`). The whole sign-off run of its closed
-database (run 46, `make signoff` from a clean clone of commit 3f6ae59,
-record `runs/signoff_11.rst`) passed 23 checks, among them slack (setup
-+15.2 ps at SS, hold +12.5 ps at FF in both modes), power (137.0 mW at TT
-on the workload against 139.8 mW), drop, DRC, LVS and the RTL proof, and
-the own scripts passed. Four checks (clocks, sdc, constrained, exceptions)
-stopped at the command's time-out in their common timer audit, and passed
-when run again with a longer time-out (run 47). No single run has ended
-in `SIGNOFF PASS`, and the area goal is open (section Open), so the
-database is not signed off. A partial run of the ECO database (run 48,
-with `--record`) passed slack (setup +10.4 ps, hold +12.5 ps), power
-(136.65 mW, which meets the release's goal of 136.7 mW, and leakage
-1.033 mW against its goal of 1.038 mW), routing, placement, clocks and
-the constraint checks. The hand-off views of both databases are built
-and checked (run 45, `runs/handoff.rst`). Every figure in the table below
-is release 1.0's. Releases 1.0 and 1.0.1 rebuild from their commits
-(section Building and testing).
+**The current layout** is release 1.1's flow (area and power recovery)
+on the RTL with the reset mend, and it is not a release and not signed
+off. The mend (commits e3c9682 and 712c262) makes every register and read
+value that one clock domain's reset clears and the other domain samples
+change on reset only at an edge of its own clock, with all bits together,
+through a registered copy of each synchronized reset; interface 5.1 and
+5.2 give the edges, and `make reset-domain` checks them on the RTL
+(`runs/reset_domains.rst`). It was laid out as a new layout, not by an
+ECO, so no ECO patch or metal change exists for it. The flow at this
+commit builds this layout: `make route`, `make eco` and `make signoff`
+rebuild it, and runs 49, 52 and 56 gave the same DEF byte for byte. It
+has 148,906 cells and 25,715 um2 of standard cells, with the flow's setup
+at +5.7 ps (SS) and hold at +16.3 ps (FF). The floorplan's rule sizes
+the outline from the netlist, so the die is 321.030 x 201.420 um, 0.4 um
+narrower and 0.3 um lower than release 1.0's.
+
+- The **closed database**: `make signoff-closed` from a clean clone of
+  commit 3d344a7 rebuilt it, and the whole run of the sign-off command
+  (run 55) passed 27 checks, among them slack (setup +14.0 ps at SS, hold
+  +13.8 ps at FF, in both modes), power (139.2 mW at TT), drop (1.55% on
+  VDD), DRC, LVS, equivalence, the RTL proof, the gate-level runs, the
+  mutants and coverage with the present testbench, and the four checks of
+  the timer's audit. It ended in `SIGNOFF OPEN` on the cell area goal
+  alone, which `tb/pending` lists, and the own scripts passed on the same
+  layout (record `runs/reset_domains.rst`, section 5, figures in
+  `runs/signoff.csv`).
+- The **ECO database**: the whole run of the sign-off command (run 50,
+  `make signoff-eco` from a clean clone) passed 28 checks, among them
+  slack (setup +14.3 ps, hold +14.1 ps), the RTL proof, the bench, DRC,
+  LVS, drop and frozen, and failed on the release's own goals alone:
+  power 138.76 mW against 136.7 mW, leakage 1.0673 mW against 1.038 mW
+  and cell area 25,714.9 um2 against 25,440 um2. The three misses are
+  now open in `tb/pending` (section Open), so a whole run can end in
+  `SIGNOFF OPEN` at best. Run 50 ran the top testbench from before the
+  mend's reset tests; a partial run with `--record` on the rebuilt
+  database (run 57) passed the gate-level runs of the present testbench
+  on its netlists, with size, placement, bench, frozen, electrical,
+  slack, power and routing at run 50's figures, and recorded them in
+  `runs/signoff.csv` (record `runs/reset_domains.rst`, section 4).
+- The hand-off views of both databases are built and checked (run 56,
+  `runs/handoff.rst`).
+
+The figures of the current layout come from commit 3d344a7 (runs 55 to
+57) and from run 50, whose flow rebuilt the same layout byte for byte
+from an earlier commit, with an earlier testbench.
+
+Before the mend, the same flow's layout (runs 35, 38 and 46, equal byte
+for byte) had 149,268 cells and 25,686.7 um2 of cell area against
+release 1.0's 158,530 and 26,503.2 um2, and 4,475 hold buffers against
+13,959 (`runs/area_recovery.rst`). Its closed database passed every
+check of the sign-off command but the area goal in runs 46 and 47, and a
+partial run of its ECO database met the power and leakage goals (run 48,
+`runs/signoff_11.rst`). Every figure in the table of section Targets and
+results is release 1.0's. Releases 1.0 and 1.0.1 rebuild from their
+commits (section Building and testing).
 
 **Release 1.0** is commit 8eedffa. Both databases are signed
 off, each by a whole run of the sign-off command with its release bars
@@ -77,9 +107,10 @@ script passing, and nothing is open in the pending lists.
 - `make handoff` builds and checks the views of both databases
   (`runs/handoff.rst`); `doc/integration.rst` is what chip integration
   reads.
-- `tb/pending`, the list of open items, is empty. The testbench in `tb/`
-  and the limits in `signoff/spr.limits.toml` are locked, and the sign-off
-  command's lock check compares both.
+- `tb/pending`, the list of open items, was empty. The limits in
+  `signoff/spr.limits.toml` were locked, and the sign-off command's lock
+  check compared them. The locked files now hold the limits, the
+  simulation models in `tb/models` and the pending list.
 
 **Release 1.0.1** is commit 209656d, which marks it here, and
 changes nothing in the layout, the design, the flow's results or the
@@ -104,7 +135,7 @@ changed from 1.0:
   fail on them (`[[fault]]` in both configurations); the faults check
   passed in both release runs, where it was not applicable in 1.0.
 - The open items moved to `tb/pending`, beside the testbench that the
-  locked files now hold; the records name release 1.0 by its commit
+  locked files then held; the records name release 1.0 by its commit
   alone and name the run of each clock insertion figure, and every cell of
   the layout pictures is coloured by its unit.
 
@@ -117,8 +148,10 @@ synthesizes to 134,341 cells (35,954 registers) and 21,467 um2 of
 standard cells, 24,273 um2 after the scan swap, beside 9,129 um2 of
 macros; 53% starting utilization then gives a core of 319.3 x 199.5 um at
 1.6:1, which the locked die-area goal now holds. Later RTL changes need a
-reason from a report, a review or a failing test. The ECO needed no RTL
-or test change, so `eco/` holds no patch.
+reason from a report, a review or a failing test; the reset mend is the
+one such change, and it synthesizes to 133,725 cells and 24,213 um2
+after the scan swap. The leakage ECO needs no RTL or test change, and the
+project holds no ECO patch.
 
 ## Targets and results
 
@@ -158,26 +191,42 @@ of 20 to 60 cycles, and the cycles between results N/4 and 3N/4 scaled to
 
 ## Open
 
-- Release 1.1 has no release runs and no whole sign-off run of its ECO
-  database; the RTL proof, gate-level runs, mutants, DRC, LVS, drop and
-  frozen checks have not run on its ECO database. The whole run of its
-  closed database (run 46) did not finish the clocks, sdc, constrained and
-  exceptions checks, whose timer audit ran past the command's 60-minute
-  time-out. The configurations now allow six times the default
-  (`patience = 6`), under which the audit took about 75 minutes (run 47),
-  and why it takes longer than release 1.0's was not examined.
-- The cell area goal of release 1.1, 25,440 um2, is missed and is listed
-  as open in `tb/pending` for both databases. The routed layout of the
-  flow (run 38) has 25,686.7 um2, 1.0% over, and ten changes of synthesis
-  and the flow (runs 31 to 34 and 40 to 44) came no more than 0.1% under
-  it (`runs/area_recovery.rst`, sections 4, 6 and 7). Half of the area is
+- The current layout is not signed off: the closed database's whole run
+  ended in `SIGNOFF OPEN` (run 55), and the ECO database's whole run
+  (run 50) failed on the goals that are now listed as open. Neither
+  database has had a release run, which fails on any open item.
+- The release's own goals are missed on the current layout and listed in
+  `tb/pending`. Power is 138.76 mW against 136.7 mW: the whole rise of
+  2.1 mW over the layout before the mend is the clock network, where the
+  tree builder placed 1,601 clock buffers against 1,406 for the new
+  netlist with the flow unchanged. Leakage is 1.0673 mW against 1.038 mW:
+  64% of the standard cells' leakage is in the clock gates, 2,730 of them
+  SLVT, which the ECO keeps because the ECO database's configuration
+  freezes the clock tree. No recovery was tried on this layout
+  (`runs/reset_domains.rst`, section 4).
+- The cell area goal of release 1.1, 25,440 um2, is missed on both
+  databases: 25,715 um2 on the current layout, and 25,686.7 um2 before
+  the mend (run 38), where ten changes of synthesis and the flow (runs 31
+  to 34 and 40 to 44) came no more than 0.1% under it
+  (`runs/area_recovery.rst`, sections 4, 6 and 7). Half of the area is
   the scan registers, and most of the rest is the logic of the row
   windows and the adders, which only an RTL change would reach. The
   closed configuration is named by its layout stage (`spr-routed`), so
   that the row does not hold CI's goals run on the placed layout
-  (`spr-placed`), where the area meets the goal at 24,964 um2. A release
-  run fails on any open item, so release 1.1 cannot pass the sign-off
-  command's release bars while the goal is open.
+  (`spr-placed`). A release run fails on any open item, so release 1.1
+  cannot pass the sign-off command's release bars while a goal is open.
+- The outline of the current layout follows the mended netlist by the
+  floorplan's rule and differs from release 1.0's by 0.4 um in width and
+  0.3 um in height; a layout that holds release 1.0's outline was not
+  made.
+- The reset-domain check exercises only the earlier of the two edges that
+  the interface allows for a fall of a reset, and no failure rate was
+  computed for the copy flops that sample the synchronizers' outputs
+  (`runs/reset_domains.rst`, section 6).
+- The timer's audit of the exceptions takes about 75 minutes on release
+  1.1's layouts against less on release 1.0's, so the configurations
+  allow six times the default time-out (`patience = 6`); why it takes
+  longer was not examined.
 - The release runs of 1.0.1 planted no fault in the clock report. It was
   seen to fail once by hand on constraints that put `axi_clk` 40 ps late
   (`runs/signoff_release_101.rst`, section 4), and both configurations
@@ -190,23 +239,29 @@ of 20 to 60 cycles, and the cycles between results N/4 and 3N/4 scaled to
   the SRAMs' power from Liberty and the full-access figures, so slack,
   power and drop are estimates where the SRAMs take part. DRC is judged on
   139 of the die's 693 windows of 10 um.
-- Hold at FF is +6.2 ps on the path from the chain 15 lockup latch
-  (`axi_clk`) into `clk`, and under 10 ps on five more paths that start at
-  a port or in `axi_clk`, in both databases. Paths within `clk` keep
-  +14.6 ps or more (`doc/floorplan.rst`, section 6.1).
+- In release 1.0, hold at FF is +6.2 ps on the path from the chain 15
+  lockup latch (`axi_clk`) into `clk`, and under 10 ps on five more paths
+  that start at a port or in `axi_clk`, in both databases; paths within
+  `clk` keep +14.6 ps or more (`doc/floorplan.rst`, section 6.1). On the
+  current layout the worst hold is +13.8 ps at FF, from the reference
+  response port into the fetch unit (run 55).
 - The block has 2.7 times the planned 50,000 cells. Each engine
   synthesizes to about 24,000 to 31,000 cells against the estimate of
   10,000; the 16-row window of filter intermediates alone is 3,840
-  flip-flops and about 12,000 cells an engine. Hold repair adds about
-  14,000 buffers.
-- The leakage ECO recovers 18% of the cells' leakage at TT; the SRAMs'
-  typical views give 82% of the block's leakage, and no swap reaches them.
-- The RTL proof of the sign-off command compares 377 of its 109,481
-  points, all in the engines' decision registers, over 20,000 random
-  cycles rather than by proof; the placed netlist is also proved equal to
+  flip-flops and about 12,000 cells an engine. Hold repair added about
+  14,000 buffers in release 1.0 and 4,315 on the current layout.
+- The leakage ECO recovers 18% of the cells' leakage at TT in release 1.0
+  and 16% on the current layout (0.204 to 0.172 mW by the flow's count);
+  the SRAMs' typical views give 0.902 mW, over four fifths of the block's
+  leakage, and no swap reaches them.
+- The RTL proof of the sign-off command compares 376 of its 109,493
+  points on the current layout (377 of 109,481 in release 1.0), all in
+  the engines' decision registers, over 20,000 random cycles rather than
+  by proof; the placed netlist is also proved equal to
   the RTL by the equivalence tool (`make equiv`).
-- Seven mutants of the default draw survive; `runs/mutants.rst` shows for
-  each why no port can change, and the check passes with them.
+- Seven mutants of the default draw survive, the same seven in release
+  1.0 and in run 55; `runs/mutants.rst` shows for each why no port can
+  change, and the check passes with them.
 
 ## Layout of the repository
 
@@ -235,6 +290,7 @@ KLayout, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, coverage and mutants beside the flow through global placement, then the bench, placement and goals on the placed layout, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `scripts/run_bench.sh` | Every testbench run in Verilator |
+| `make reset-domain` | The reset and AXI runs of the top testbench in the simulator, beside a check inside the block that the values crossing between the clock domains change on reset only at the stated edges of their own clock |
 | `make route` | Synthesis to routed layout, each stage rerun only when its inputs change |
 | `make ir` | The flow's own static drop estimate of the routed layout, under the bumps of the sign-off configuration |
 | `make eco` | The leakage-recovery ECO on the closed database, in `build/eco` |
@@ -265,15 +321,15 @@ the project's kind has, which is 15 cores and 47 GiB without swap. The
 command's own process holds up to 37 GiB, and the readers of the RTL
 proof and the mutants check take 10 to 15 GiB each. The machine that
 `make signoff` and `make signoff-release` need is listed below, as
-measured in runs 21 to 24 (`runs/signoff_memory.rst`,
+measured in runs 21 to 24, 50 and 55 (`runs/signoff_memory.rst`,
 `runs/signoff_release_101.rst`).
 
 | Resource | Need |
 |---|---|
 | Cores | 8 jobs of the sign-off command (`SIGNOFF_JOBS`), 8 threads of the flow (`THREADS`) |
-| Memory and swap | 80 GiB together (`SIGNOFF_NEED_GIB`), the peak of 67.2 GiB with a margin, so a swap file of 33 GiB or more beside 47 GiB |
+| Memory and swap | 80 GiB together (`SIGNOFF_NEED_GIB`): the peaks were 67.2 GiB in release 1.0's ECO run, 73.0 GiB in the ECO database's whole run 50 and 72.4 GiB in run 55, which shared the machine with a partial run, so a swap file of 33 GiB or more beside 47 GiB |
 | Disk | 8 GB for `build/` after run 21, which built the closed database alone, and the swap file |
-| Time | 6 to 10 minutes for the flow and the ECO, about 2 hours for each configuration's whole run (1 h 53 min to 2 h 26 min in runs 18 to 24), so about 4 to 4.5 hours for `make signoff` and the same again for `make signoff-release` (4 h 0 min in runs 23 and 24) |
+| Time | 4 to 10 minutes for the flow and the ECO; 1 h 53 min to 2 h 26 min for each configuration's whole run of release 1.0 (runs 18 to 24), and on the current layout 1 h 28 min for the closed one (run 55) and 3 h 17 min for the ECO one (run 50), where the timer's audit takes about 75 minutes; so about 4 to 5 hours for `make signoff` and the same again for `make signoff-release` |
 
 Both targets check the memory and swap first and refuse to start below
 the need, because a run that the kernel ends for memory gives no verdict.
