@@ -34,9 +34,10 @@ and the RTL with the reset mend (section 4), so its cells, clock
 insertion, power and views differ. Its figures are given below beside
 release 1.0's. Its closed database passed every check of the sign-off
 command but the recovery's own goal of cell area in the whole run 55, and
-its ECO database passed 28 checks in the whole run 50 and missed the
+its ECO database passed 28 checks in the whole run 58 and missed the
 goals of power, leakage and cell area (``runs/reset_domains.rst``). The
-misses are listed as open, and neither database is signed off.
+misses are listed as open, so both runs ended in ``SIGNOFF OPEN``, and
+neither database is signed off.
 
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks
@@ -207,7 +208,7 @@ Workload                         66.1 us at 889 ps
 On the ECO database (runs 16 and 18) the sign-off command read 139.4 mW
 in all, with 1.06 mW of leakage, and the same drop.
 
-The current layout's ECO database (run 50) reads 138.76 mW in all at TT
+The current layout's ECO database (runs 50 and 58) reads 138.76 mW in all at TT
 on the same workload, with 1.067 mW of leakage, and passes the drop
 limit (``runs/reset_domains.rst``).
 

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. reset_domains.rst  reset mend between the clock domains (runs 49 to 57)
+.. reset_domains.rst  reset mend between the clock domains (runs 49 to 58)
 .. ===========================================================================
 
 =====================================================
-Reset mend between the clock domains (runs 49 to 57)
+Reset mend between the clock domains (runs 49 to 58)
 =====================================================
 
 1 Cause and fix
@@ -110,8 +110,8 @@ kept 5,711 clock and held cells, and swapped 10,195 cells: leakage at TT
 by the flow's count went from 1.107 to 1.074 mW, and at SS from 2.399 to
 2.196 mW.
 
-4 ECO database (runs 50 and 53)
-===============================
+4 ECO database (runs 50, 53, 57 and 58)
+=======================================
 
 Run 50 is ``make signoff-eco`` from a clean clone, whose flow and ECO
 rebuilt this layout. Its whole run of the sign-off command passed 28
@@ -139,9 +139,34 @@ run 50, and the goals are open as listed::
     hold_slack_ns=0.014053 ctu_cycles_x_engines=18060
   SIGNOFF PARTIAL spr_eco (not signed off): 9 passed; open: goals; ...
 
-Its twelve figures replace the ECO database's rows of ``signoff.csv``. The
-rows of timed and excepted endpoints, exceptions and the largest maximum
-delay come from checks that it did not run, and stay those of run 48.
+Its twelve figures replace the ECO database's rows of ``signoff.csv``.
+
+Run 58 is ``make signoff-eco`` in the clone of run 55, pulled to commit
+d808922, whose changes since 3d344a7 are records and the reasons of the
+pending list. The ECO rebuilt the database of run 56 byte for byte (MD5
+of its DEF ``83d9beade0a7a6a97af2ae9e72465271``), and the sign-off
+command ran on it for 128 minutes at eight jobs with ``--record``; CI ran
+beside its last 20 minutes. The verdict::
+
+  SIGNOFF OPEN spr_eco (not signed off): 28 passed; open: goals; not applicable: antenna,
+  rebuilt, levels, faults, record
+  OPEN  goals        2 of 5 items passed, 0 s
+          fail leakage_power_mw: 1.0673 (at most 1.038) [open: ...]
+          fail cell_area_um2: 25715 (at most 25440) [open: ...]
+          fail power_mw: 138.76 (at most 136.7) [open: ...]
+
+Every check passed but the three listed goals, among them the bench,
+coverage, mutants and gate-level runs with the present testbench, the
+RTL proof, equivalence, DRC, LVS, drop, frozen and the four audit checks,
+with the figures of run 50 (setup +14.3 ps, hold +14.1 ps, 138.76 mW).
+The own scripts passed: scan shift through the closed chains on the ECO
+netlist, reset-known, the reset-domain runs, the Vt mix with the RVT
+floor (82.6% RVT), the clock report and the floorplan check. The run
+recorded the timed endpoints (154,296), the last of the ECO database's
+rows of ``signoff.csv`` that run 57 had left at run 48's figure. The
+memory sampler saw 78.2 GiB of memory and swap in use at most, at 112
+minutes, when CI shared the machine; the command's own process held up to
+37.6 GiB, 20 minutes in.
 
 Run 53 is the sign-off command's power check alone on the ECO database of
 run 52, to find where the power went. Against the ECO database before the
@@ -223,11 +248,9 @@ process held up to 30.2 GiB.
 6 What was not run
 ==================
 
-- The ECO database's whole run with the top testbench of commit 6858a92:
-  run 50 ran the testbench before that commit, and run 57 ran its
-  gate-level runs on the ECO netlists alone; the bench, coverage and
-  mutants, which run on the RTL, ran with it in run 55. The reset-domain
-  check runs on the RTL only, since it reads names inside the block.
+- The reset-domain check runs on the RTL only, since it reads names
+  inside the block; on the netlists, the reset runs of the top testbench
+  ran at the ports in the gate-level runs of runs 55, 57 and 58.
 - The later of the two edges that the interface allows for a fall inside
   the setup window, and metastability of the copy flops, which a
   zero-delay simulation cannot make. Each copy flop samples its

@@ -80,6 +80,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 55  Whole sign-off, goals open 148,906     +14.0      0            +13.8  none         0     34,844       ``reset_domains.rst``
 56  Hand-off views, mended     148,906     +5.7       0            +16.3  none         0     34,844       ``handoff.rst``
 57  ECO partial run, record    148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
+58  ECO sign-off, goals open   148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of
@@ -98,9 +99,13 @@ whole sign-off run of the closed database from a clean clone of commit
 3d344a7, was ended by a stop of the machine after 11 checks had passed;
 it is no sign-off. Run 55 is the same run again from the same commit on a
 new machine: every check passed but the area goal, which is listed as
-open, so it ended in ``SIGNOFF OPEN``, and the own scripts passed. Run 56 rebuilt the layout on a new machine for the
-hand-off views, and run 57 is a recording run of the sign-off command on
-its ECO database, beside run 55.
+open, so it ended in ``SIGNOFF OPEN``, and the own scripts passed. Run
+56 rebuilt the layout on a new machine for the hand-off views, and run 57
+is a recording run of the sign-off command on its ECO database, beside
+run 55. Run 58 is ``make signoff-eco`` in the clone of run 55, pulled to
+commit d808922: the ECO rebuilt the database of run 56 byte for byte,
+and the whole run ended in ``SIGNOFF OPEN`` on the three listed goals,
+with the own scripts passing.
 
 The overflow and DRC of run 42 were not read before run 44, in the same
 build folder, overwrote its router log.
@@ -203,6 +208,9 @@ Commit 4fb9021  Sign-off of lock, design, coverage and       Two lanes of four t
                 proof, floorplan check
 Commit a956ff3  The same steps, on the flow with the          Two lanes of four threads  16 min 34 s
                 pass-through regions at the pin groups
+Commit d808922  The same steps, with the reset-domain runs    Two lanes of four threads  16 min 41 s
+                after the floorplan check, on the RTL with
+                the reset mend
 =============== ============================================ ========================== ===========
 
 The run of 4fb9021 adds coverage and the die-area goal. Its lanes are set
@@ -216,6 +224,10 @@ area (its summary line, then the items of its report)::
   PASS  goals        2 of 2 items passed, 0 s
   ctu_cycles_x_engines 18060 (at most 20000)
   die_area_um2 64836 (at most 64836)
+
+The run of d808922 shared the machine with the last 20 minutes of the
+whole sign-off run 58. Its lock check was not applicable, since the
+clean clone has no locked files beside it.
 
 Other jobs shared the machine during these runs, so the times can vary by
 a few minutes. The placed layout of that run holds 143,055 cells, with

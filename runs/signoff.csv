@@ -45,5 +45,5 @@ spr_eco,period_ns,0.889
 spr_eco,power_mw,138.759
 spr_eco,setup_slack_ns,0.014301
 spr_eco,synth_cells,133725
-spr_eco,timed_endpoints,154254
+spr_eco,timed_endpoints,154296
 spr_eco,wire_length_um,1.19254e+06

@@ -13,7 +13,7 @@ above-line memory. The block is implemented flat on ASAP7 at 1.125 GHz
 ![Routed layout](runs/routed.png)
 
 *The routed closed layout of run 49, the layout of the reset mend, which
-the clean clones of runs 50 and 55 rebuilt byte for byte. Every standard cell
+the clean clones of runs 50, 55 and 58 rebuilt byte for byte. Every standard cell
 is coloured by its unit: the registers and the cells that keep a unit's
 name by that name, and the logic between them, which synthesis names by
 number, by the nearest named cell over its signal nets
@@ -36,7 +36,7 @@ through a registered copy of each synchronized reset; interface 5.1 and
 (`runs/reset_domains.rst`). It was laid out as a new layout, not by an
 ECO, so no ECO patch or metal change exists for it. The flow at this
 commit builds this layout: `make route`, `make eco` and `make signoff`
-rebuild it, and runs 49, 52 and 56 gave the same DEF byte for byte. It
+rebuild it, and runs 49, 52, 55 and 56 gave the same DEF byte for byte. It
 has 148,906 cells and 25,715 um2 of standard cells, with the flow's setup
 at +5.7 ps (SS) and hold at +16.3 ps (FF). The floorplan's rule sizes
 the outline from the netlist, so the die is 321.030 x 201.420 um, 0.4 um
@@ -52,25 +52,24 @@ narrower and 0.3 um lower than release 1.0's.
   alone, which `tb/pending` lists, and the own scripts passed on the same
   layout (record `runs/reset_domains.rst`, section 5, figures in
   `runs/signoff.csv`).
-- The **ECO database**: the whole run of the sign-off command (run 50,
-  `make signoff-eco` from a clean clone) passed 28 checks, among them
-  slack (setup +14.3 ps, hold +14.1 ps), the RTL proof, the bench, DRC,
-  LVS, drop and frozen, and failed on the release's own goals alone:
-  power 138.76 mW against 136.7 mW, leakage 1.0673 mW against 1.038 mW
-  and cell area 25,714.9 um2 against 25,440 um2. The three misses are
-  now open in `tb/pending` (section Open), so a whole run can end in
-  `SIGNOFF OPEN` at best. Run 50 ran the top testbench from before the
-  mend's reset tests; a partial run with `--record` on the rebuilt
-  database (run 57) passed the gate-level runs of the present testbench
-  on its netlists, with size, placement, bench, frozen, electrical,
-  slack, power and routing at run 50's figures, and recorded them in
-  `runs/signoff.csv` (record `runs/reset_domains.rst`, section 4).
+- The **ECO database**: `make signoff-eco` in the same clone, pulled to
+  commit d808922 (run 58), rebuilt it byte for byte, and the whole run of
+  the sign-off command passed 28 checks, among them slack (setup +14.3
+  ps, hold +14.1 ps), power (138.76 mW), the RTL proof, equivalence, the
+  gate-level runs with the present testbench, DRC, LVS, drop and frozen.
+  It ended in `SIGNOFF OPEN` on three of the release's own goals, which
+  `tb/pending` lists: power 138.76 mW against 136.7 mW, leakage 1.0673
+  mW against 1.038 mW and cell area 25,714.9 um2 against 25,440 um2. The
+  own scripts passed on the same database (record
+  `runs/reset_domains.rst`, section 4). An earlier whole run on the same
+  layout (run 50), with the testbench from before the mend's reset tests,
+  had passed the same 28 checks with the same figures.
 - The hand-off views of both databases are built and checked (run 56,
   `runs/handoff.rst`).
 
-The figures of the current layout come from commit 3d344a7 (runs 55 to
-57) and from run 50, whose flow rebuilt the same layout byte for byte
-from an earlier commit, with an earlier testbench.
+The figures of the current layout come from commits 3d344a7 (runs 55 to
+57) and d808922 (run 58), which differ in records only, and build the
+same layout byte for byte.
 
 Before the mend, the same flow's layout (runs 35, 38 and 46, equal byte
 for byte) had 149,268 cells and 25,686.7 um2 of cell area against
@@ -191,10 +190,10 @@ of 20 to 60 cycles, and the cycles between results N/4 and 3N/4 scaled to
 
 ## Open
 
-- The current layout is not signed off: the closed database's whole run
-  ended in `SIGNOFF OPEN` (run 55), and the ECO database's whole run
-  (run 50) failed on the goals that are now listed as open. Neither
-  database has had a release run, which fails on any open item.
+- The current layout is not signed off: the whole runs of both
+  databases ended in `SIGNOFF OPEN` (runs 55 and 58), on goals of the
+  release's own that are listed as open. Neither database has had a
+  release run, which fails on any open item.
 - The release's own goals are missed on the current layout and listed in
   `tb/pending`. Power is 138.76 mW against 136.7 mW: the whole rise of
   2.1 mW over the layout before the mend is the clock network, where the
@@ -321,15 +320,15 @@ the project's kind has, which is 15 cores and 47 GiB without swap. The
 command's own process holds up to 37 GiB, and the readers of the RTL
 proof and the mutants check take 10 to 15 GiB each. The machine that
 `make signoff` and `make signoff-release` need is listed below, as
-measured in runs 21 to 24, 50 and 55 (`runs/signoff_memory.rst`,
+measured in runs 21 to 24, 50, 55 and 58 (`runs/signoff_memory.rst`,
 `runs/signoff_release_101.rst`).
 
 | Resource | Need |
 |---|---|
 | Cores | 8 jobs of the sign-off command (`SIGNOFF_JOBS`), 8 threads of the flow (`THREADS`) |
-| Memory and swap | 80 GiB together (`SIGNOFF_NEED_GIB`): the peaks were 67.2 GiB in release 1.0's ECO run, 73.0 GiB in the ECO database's whole run 50 and 72.4 GiB in run 55, which shared the machine with a partial run, so a swap file of 33 GiB or more beside 47 GiB |
+| Memory and swap | 80 GiB together (`SIGNOFF_NEED_GIB`): the peaks were 67.2 GiB in release 1.0's ECO run, 73.0 GiB in the ECO database's whole run 50, and 72.4 GiB and 78.2 GiB in runs 55 and 58, which shared the machine with a partial run and with CI, so a swap file of 33 GiB or more beside 47 GiB, and nothing large beside a whole run |
 | Disk | 8 GB for `build/` after run 21, which built the closed database alone, and the swap file |
-| Time | 4 to 10 minutes for the flow and the ECO; 1 h 53 min to 2 h 26 min for each configuration's whole run of release 1.0 (runs 18 to 24), and on the current layout 1 h 28 min for the closed one (run 55) and 3 h 17 min for the ECO one (run 50), where the timer's audit takes about 75 minutes; so about 4 to 5 hours for `make signoff` and the same again for `make signoff-release` |
+| Time | 4 to 10 minutes for the flow and the ECO; 1 h 53 min to 2 h 26 min for each configuration's whole run of release 1.0 (runs 18 to 24), and on the current layout 1 h 28 min for the closed one (run 55) and 2 h 8 min to 3 h 17 min for the ECO one (runs 58 and 50), where the timer's audit takes about 75 minutes; so about 4 to 5 hours for `make signoff` and the same again for `make signoff-release` |
 
 Both targets check the memory and swap first and refuse to start below
 the need, because a run that the kernel ends for memory gives no verdict.
