@@ -67,6 +67,12 @@ clock where both are high. The block never lowers a valid it has raised
 until the transfer, and never changes the data under it. Its partners must
 do the same.
 
+``md_valid`` rises once the next result in input order is done, whether
+``md_ready`` is high or low, so mode decision may hold ``md_ready`` low
+until it sees ``md_valid``. The next result is taken into the output
+register at the edge of a transfer, so results that are done leave on
+consecutive edges while ``md_ready`` stays high.
+
 2 Link formats
 ==============
 

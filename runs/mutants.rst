@@ -167,3 +167,66 @@ Mutant Two-state runs (Verilator)   Four-state runs
 The bench script on the unchanged tree gave 13 passed and 0 failed, with
 the eleven top-level runs taking 9.8 s together. The mutant check itself
 was not run again, since no run changed.
+
+The table above was made with the testbench from before the checks of
+section 5, which change the backpressure and lambdas runs.
+
+5 A fault outside the draw
+==========================
+
+The one-line fault below, in the load condition of the result link's
+output register, passed every run of the testbench, in CI among them,
+until the checks of this section were added (run 59).
+
+.. code-block:: text
+
+   rtl/spr_result.sv, line 118
+   as built:  assign load     = entry_done_q[head] & (~valid_q | md_ready);
+   fault:     assign load     = entry_done_q[head] & (~valid_q & md_ready);
+
+With the fault the output register is loaded only in a cycle where it is
+empty and ``md_ready`` is high. Two things change at the ports of spr:
+``md_valid`` no longer rises while ``md_ready`` is low, and after every
+transfer ``md_valid`` is low for at least one cycle, so results leave on
+every other edge at most. The result words and their order do not change.
+No partner in the runs waited for ``md_valid`` before raising
+``md_ready``, and no run looked at the spacing of the results, so every
+run passed. Interface section 1 states both behaviours, and two runs now
+check them:
+
+* Lambdas run: the mode-decision partner raises ``md_ready`` only after it
+  sees ``md_valid`` high, and lowers it after each transfer. If
+  ``md_valid`` waits for ``md_ready``, no result leaves and the run stops
+  on the watchdog.
+* Backpressure runs: after the long ``md_ready`` low that fills the block,
+  ``md_ready`` stays low for 10,000 more cycles, so that every unit in
+  flight is done, and is then held high. The results that were waiting
+  must leave on as many consecutive edges. The testbench reads only the
+  ports; a probe of the reorder entries in a scratch copy found the last
+  unit done at most 2,587 cycles after the point where the wait starts,
+  over seeds 1 to 40 of the backpressure run.
+
+The fault was applied to a scratch copy of the RTL and the three runs
+were made in Verilator (built as the bench script builds it, with
+``+verilator+rand+reset+1``) and in the four-state simulator:
+
+=========================== ========= =========================================
+Run                         Without   With the fault, in both simulators
+=========================== ========= =========================================
+backpressure, seed 1        pass      fail: ``md_valid low with md_ready high
+                                      after 0 of 16 waiting results``
+backpressure, seed 2        pass      fail: the same, 0 of 16
+lambdas, seed 3             pass      fail: ``watchdog: no transfer for 40001
+                                      cycles, 0 of 44 results in``
+=========================== ========= =========================================
+
+The backpressure runs fail at the first result, because with the fault
+the output register was still empty when ``md_ready`` rose. To see the
+consecutive-edge check fail on the spacing alone, a second scratch fault
+kept the load under ``md_ready`` low and dropped the load at a transfer
+(``entry_done_q[head] & ~valid_q``): both backpressure runs then failed
+after 1 of 16 results, and the lambdas run passed.
+
+Without a fault, the bench script gave 13 passed and 0 failed, with the
+eleven top-level runs taking 11.5 s together (9.8 s before), and the
+four-state simulator passed all 13 runs (``make bench-four-state``).

@@ -81,6 +81,7 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 56  Hand-off views, mended     148,906     +5.7       0            +16.3  none         0     34,844       ``handoff.rst``
 57  ECO partial run, record    148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
 58  ECO sign-off, goals open   148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
+59  Bench, result link fault                                                                  ``mutants.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of

@@ -153,6 +153,7 @@ module spr_tb;
   int          row_pct;
   int          md_ready_pct;
   logic        md_hold;
+  logic        md_ready_waits;
   int          latency_min;
   int          latency_max;
   int          request_ready_pct;
@@ -251,6 +252,7 @@ module spr_tb;
     .seed                 (seed ^ 32'h2545_F491),
     .ready_pct            (md_ready_pct),
     .hold_ready           (md_hold),
+    .ready_waits          (md_ready_waits),
     .restart_unit         (restart_unit),
     .engines              (engines),
     .result_index         (result_index),
@@ -746,6 +748,7 @@ module spr_tb;
     row_pct           = 100;
     md_ready_pct      = 100;
     md_hold           = 1'b0;
+    md_ready_waits    = 1'b0;
     latency_min       = 20;
     latency_max       = 60;
     request_ready_pct = 100;
@@ -1187,7 +1190,27 @@ module spr_tb;
     check_counters("workload");
   endtask
 
+  // Results that are waiting leave on consecutive edges while md_ready is
+  // high, starting at the edge where md_ready is first seen high
+  task automatic check_burst(input int count);
+    int sent;
+    while (md_ready !== 1'b1) begin
+      settle();
+    end
+    sent = 0;
+    while (sent < count) begin
+      if (md_valid !== 1'b1) begin
+        fail($sformatf("md_valid low with md_ready high after %0d of %0d waiting results", sent, count));
+        break;
+      end
+      sent++;
+      settle();
+    end
+  endtask
+
   task automatic test_backpressure();
+    int waiting;
+
     append_case("backpressure");
     descriptor_pct    = 60;
     row_pct           = 70;
@@ -1208,7 +1231,17 @@ module spr_tb;
     if (is_ready !== 1'b0) begin
       fail("is_ready high with the block full");
     end
-    md_hold = 1'b0;
+
+    // The units in flight finish while md_ready stays low. In seeds 1 to 40
+    // of this run the last of them was done at most 2,587 cycles after this
+    // point. Their results then leave on consecutive edges once md_ready is
+    // held high (interface 1).
+    wait_cycles(10_000);
+    waiting      = accepted_since_reset - results_since_reset;
+    md_ready_pct = 100;
+    md_hold      = 1'b0;
+    check_burst(waiting);
+    md_ready_pct = 50;
 
     finish_traffic();
     check_counters("backpressure");
@@ -1233,9 +1266,12 @@ module spr_tb;
     check_counters("edges");
   endtask
 
+  // Mode decision raises md_ready only after it sees md_valid, so the run
+  // stops on the watchdog if md_valid waits for md_ready (interface 1)
   task automatic test_lambdas();
     append_case("lambdas");
     md_ready_pct     = 60;
+    md_ready_waits   = 1'b1;
     coincide_picture = 1;
     coincide_unit    = picture_first[1];
     start_traffic();

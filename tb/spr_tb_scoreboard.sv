@@ -17,6 +17,7 @@ module spr_tb_scoreboard #(
   input  logic [31:0] seed,
   input  int          ready_pct,
   input  logic        hold_ready,
+  input  logic        ready_waits,
   input  int          restart_unit,
   input  int          engines,
 
@@ -140,9 +141,15 @@ module spr_tb_scoreboard #(
         results_since_reset <= results_since_reset + 1;
       end
 
-      // ready
+      // ready: at random, or with ready_waits raised only after md_valid is
+      // seen high and lowered after each transfer, as a partner may do
+      // (interface 1)
       state = step(state);
-      md_ready <= !hold_ready && int'(state % 100) < ready_pct;
+      if (ready_waits) begin
+        md_ready <= !hold_ready && md_valid === 1'b1 && !md_ready && int'(state % 100) < ready_pct;
+      end else begin
+        md_ready <= !hold_ready && int'(state % 100) < ready_pct;
+      end
       random_state <= state;
     end
   end
