@@ -37,7 +37,11 @@ command but the recovery's own goal of cell area in the whole run 55, and
 its ECO database passed 28 checks in the whole run 58 and missed the
 goals of power, leakage and cell area (``runs/reset_domains.rst``). The
 misses are listed as open, so both runs ended in ``SIGNOFF OPEN``, and
-neither database is signed off.
+neither database is signed off. With the present testbench, which also
+checks the spacing and handshake of the result link, the whole run 60 of
+the closed database gave the same verdict and figures, and the bench and
+gate-level runs passed on the ECO database (run 61,
+``runs/result_link.rst``).
 
 ``make handoff`` builds the views of both databases from a clean
 checkout, in ``build/handoff/closed`` and ``build/handoff/eco``, and checks

@@ -81,7 +81,9 @@ Run Stage reached              Cells       WNS (ps)   TNS (ps)     Hold   Overfl
 56  Hand-off views, mended     148,906     +5.7       0            +16.3  none         0     34,844       ``handoff.rst``
 57  ECO partial run, record    148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
 58  ECO sign-off, goals open   148,906     +14.3      0            +14.1  none         0     34,844       ``reset_domains.rst``
-59  Bench, result link fault                                                                  ``mutants.rst``
+59  Bench, result link fault                                                                              ``mutants.rst``
+60  Whole sign-off, goals open 148,906     +14.0      0            +13.8  none         0     34,844       ``result_link.rst``
+61  ECO partial, bench, gates  148,906                                                       34,844       ``result_link.rst``
 === ========================== =========== ========== ============ ====== ============ ===== ============ ==========================
 
 Run 37, the whole sign-off run of the ECO database from a clean clone of
@@ -107,6 +109,13 @@ run 55. Run 58 is ``make signoff-eco`` in the clone of run 55, pulled to
 commit d808922: the ECO rebuilt the database of run 56 byte for byte,
 and the whole run ended in ``SIGNOFF OPEN`` on the three listed goals,
 with the own scripts passing.
+
+Run 59 is the testbench alone, with and without a fault in the result
+link that no run had caught. Runs 60 and 61 are the sign-off command on
+both databases, rebuilt byte for byte in a clean clone of commit
+de95d72, with the testbench that catches it: the whole run of the closed
+database ended in ``SIGNOFF OPEN`` on the area goal alone, and the bench
+and gate-level runs of the ECO database passed.
 
 The overflow and DRC of run 42 were not read before run 44, in the same
 build folder, overwrote its router log.
@@ -212,6 +221,8 @@ Commit a956ff3  The same steps, on the flow with the          Two lanes of four 
 Commit d808922  The same steps, with the reset-domain runs    Two lanes of four threads  16 min 41 s
                 after the floorplan check, on the RTL with
                 the reset mend
+Commit de95d72  The same steps, with the result link checks  Two lanes of four threads  16 min 30 s
+                in the backpressure and lambdas runs
 =============== ============================================ ========================== ===========
 
 The run of 4fb9021 adds coverage and the die-area goal. Its lanes are set
@@ -229,6 +240,10 @@ area (its summary line, then the items of its report)::
 The run of d808922 shared the machine with the last 20 minutes of the
 whole sign-off run 58. Its lock check was not applicable, since the
 clean clone has no locked files beside it.
+
+The run of de95d72 had the machine to itself. Its lock check was not
+applicable for the same reason. Its mutants check left the same seven
+survivors as section 1 of ``mutants.rst`` lists.
 
 Other jobs shared the machine during these runs, so the times can vary by
 a few minutes. The placed layout of that run holds 143,055 cells, with

@@ -43,33 +43,36 @@ the outline from the netlist, so the die is 321.030 x 201.420 um, 0.4 um
 narrower and 0.3 um lower than release 1.0's.
 
 - The **closed database**: `make signoff-closed` from a clean clone of
-  commit 3d344a7 rebuilt it, and the whole run of the sign-off command
-  (run 55) passed 27 checks, among them slack (setup +14.0 ps at SS, hold
-  +13.8 ps at FF, in both modes), power (139.2 mW at TT), drop (1.55% on
-  VDD), DRC, LVS, equivalence, the RTL proof, the gate-level runs, the
-  mutants and coverage with the present testbench, and the four checks of
-  the timer's audit. It ended in `SIGNOFF OPEN` on the cell area goal
-  alone, which `tb/pending` lists, and the own scripts passed on the same
-  layout (record `runs/reset_domains.rst`, section 5, figures in
+  commit de95d72 rebuilt it, and the whole run of the sign-off command
+  (run 60) passed 27 checks, among them slack (setup +14.0 ps at SS, hold
+  +13.8 ps at FF, in both modes), power (139.15 mW at TT), drop, DRC,
+  LVS, equivalence, the RTL proof, the gate-level runs, the mutants and
+  coverage with the present testbench, and the four checks of the
+  timer's audit. It ended in `SIGNOFF OPEN` on the cell area goal alone,
+  which `tb/pending` lists, and the own scripts passed on the same layout
+  (record `runs/result_link.rst`, section 2). Run 55, from commit
+  3d344a7 with the testbench before the result link checks, gave the same
+  verdict and figures (`runs/reset_domains.rst`, section 5; figures in
   `runs/signoff.csv`).
-- The **ECO database**: `make signoff-eco` in the same clone, pulled to
-  commit d808922 (run 58), rebuilt it byte for byte, and the whole run of
-  the sign-off command passed 28 checks, among them slack (setup +14.3
-  ps, hold +14.1 ps), power (138.76 mW), the RTL proof, equivalence, the
-  gate-level runs with the present testbench, DRC, LVS, drop and frozen.
-  It ended in `SIGNOFF OPEN` on three of the release's own goals, which
-  `tb/pending` lists: power 138.76 mW against 136.7 mW, leakage 1.0673
-  mW against 1.038 mW and cell area 25,714.9 um2 against 25,440 um2. The
-  own scripts passed on the same database (record
-  `runs/reset_domains.rst`, section 4). An earlier whole run on the same
-  layout (run 50), with the testbench from before the mend's reset tests,
-  had passed the same 28 checks with the same figures.
+- The **ECO database**: `make signoff-eco` in the clone of run 55,
+  pulled to commit d808922 (run 58), rebuilt it, and the whole run of the sign-off command
+  passed 28 checks, among them slack (setup +14.3 ps, hold +14.1 ps),
+  power (138.76 mW), the RTL proof, equivalence, the gate-level runs,
+  DRC, LVS, drop and frozen. It ended in `SIGNOFF OPEN` on three of the
+  release's own goals, which `tb/pending` lists: power 138.76 mW against
+  136.7 mW, leakage 1.0673 mW against 1.038 mW and cell area 25,714.9
+  um2 against 25,440 um2. The own scripts passed on the same database
+  (record `runs/reset_domains.rst`, section 4). The testbench of run 58
+  predates the result link checks of commit de95d72; with them, the bench
+  and gate-level runs passed on the same database, rebuilt byte for byte
+  (run 61, a partial run, `runs/result_link.rst`, section 3). No whole
+  run of the ECO database was made with the present testbench.
 - The hand-off views of both databases are built and checked (run 56,
   `runs/handoff.rst`).
 
 The figures of the current layout come from commits 3d344a7 (runs 55 to
-57) and d808922 (run 58), which differ in records only, and build the
-same layout byte for byte.
+57), d808922 (run 58) and de95d72 (runs 60 and 61), which differ in
+records and the testbench only, and build the same layout byte for byte.
 
 Before the mend, the same flow's layout (runs 35, 38 and 46, equal byte
 for byte) had 149,268 cells and 25,686.7 um2 of cell area against
@@ -259,8 +262,15 @@ of 20 to 60 cycles, and the cycles between results N/4 and 3N/4 scaled to
   by proof; the placed netlist is also proved equal to
   the RTL by the equivalence tool (`make equiv`).
 - Seven mutants of the default draw survive, the same seven in release
-  1.0 and in run 55; `runs/mutants.rst` shows for each why no port can
-  change, and the check passes with them.
+  1.0 and in runs 55 and 60; `runs/mutants.rst` shows for each why no
+  port can change, and the check passes with them.
+- A one-line fault in the result link's load condition, outside the
+  draw, passed every testbench run until commit de95d72 added two checks
+  of the link, which fail on it (`runs/mutants.rst`, section 5). The
+  consecutive-edge check waits 10,000 cycles for the units in flight to
+  finish, a margin measured over 40 seeds (at most 2,587 cycles) and not
+  proved; the partner that waits for `md_valid` runs in the lambdas run
+  only.
 
 ## Layout of the repository
 
